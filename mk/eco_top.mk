@@ -69,3 +69,11 @@ check-four-state-eco: $(ECO_BUILD)/four_state.f
 .PHONY: check-eco-top-frozen
 check-eco-top-frozen: $(ECO_TOP)/eco.stamp
 	python3 scripts/check_top_frozen.py --frozen $(BUILD)/expander/6_final.def --eco $(ECO_TOP)/6_final.def
+
+# Pictures of the routed ECO layouts, as handed off
+.PHONY: picture-routed-panel picture-routed-expander
+picture-routed-panel: $(ECO_PANEL)/eco.stamp
+picture-routed-expander: $(ECO_TOP)/eco.stamp
+picture-routed-panel picture-routed-expander: picture-routed-%:
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/$* WIDTH=$(if $(filter panel,$*),900,1200) \
+	  openroad -exit -no_init scripts/routed_picture.tcl
