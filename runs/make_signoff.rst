@@ -158,3 +158,83 @@ The own checks on the ECO layouts, next to the frozen ones, are in
 the two GDS streams, its 27 files are byte-identical to those of run
 ``handoff-eco``, from which ``doc/integration.rst`` takes its figures.
 
+
+Run at ``a1878eb`` (make-signoff-3), and release 1.0
+----------------------------------------------------
+
+``make signoff THREADS=4`` from a fresh clone of ``a1878eb``, with ``build/`` a
+link to an empty folder under ``/var/cache``, ran through without a stop: from
+01:14 to 03:34 on 2026-12-21, 2 h 19 min 27 s. It rebuilt both levels to GDS,
+made the ECO on both, ran the four whole sign-offs with ``--record``, every own
+check of the frozen and the ECO designs, and ``make handoff``. Its last lines of
+each step::
+
+    SIGNOFF PASS panel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    Flat timing at SS in mode func: no negative slack        (and FF, and mode shift at SS and FF;
+                                                              frozen and ECO)
+    Clock check at SS: insertion and skew within the limits  (and TT and FF; frozen and ECO)
+    scan shift: PASS                                         (panel and top; frozen and ECO)
+    SLVT share of panel: 10.0% (within the limit of 28%)     (ECO; frozen 10.1%)
+    SLVT share of expander: 8.5% (within the limit of 28%)
+    IR drop: top 1.20% + panel 0.69% = 1.89%, within the limit of 3.0%
+    LATENCY PASS, FOUR-STATE PASS                            (frozen and patched RTL)
+    All floorplan checks of panel passed
+    All floorplan checks of expander passed
+    ECO AREA PASS                                            (26.21 um2, 0.71%)
+    TOP FROZEN PASS
+
+``runs/signoff.csv``, which ``--record`` wrote anew, came out byte-identical to
+the committed file from ``make-signoff-2``. The final DEFs of both levels, frozen
+and ECO, the ECO panel's netlist, LEF and Liberty match those of
+``make-signoff-2`` by sum, and so do the 27 files of the hand-off folder other
+than the two GDS streams (which carry the time they were written) and its
+README (which names the commit). Every figure of the table above therefore
+stands for this run too, as do the before-and-after table of ``eco_top.rst`` and
+the figures of ``doc/integration.rst`` (run ``handoff-eco``).
+
+Flat figures of this run (``scripts/flat_timing.tcl``, ``scripts/clock_check.tcl``,
+both netlists with their SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Setup WNS, func at SS
+     - +17.8 ps
+     - +17.8 ps
+   * - Hold WNS, func at FF
+     - +7.7 ps
+     - +6.9 ps
+   * - Setup and hold WNS, shift at SS
+     - +816.5 ps, +22.6 ps
+     - +816.5 ps, +22.6 ps
+   * - core_clk insertion, skew at SS
+     - 423.7 ps, 85.7 ps
+     - 423.7 ps, 85.4 ps
+   * - core_clk insertion, skew at TT / FF
+     - 323.1 / 268.5 ps, 61.8 / 50.8 ps
+     - 323.1 / 268.5 ps, 61.7 / 50.8 ps
+
+Release 1.0
+~~~~~~~~~~~
+
+``make release`` then ran ``signoff run --release`` on the two ECO
+configurations, which are the design handed off, in the same build (outputs in
+``build/release/``)::
+
+    SIGNOFF PASS panel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS expander_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 59 min 23 s (03:34 to 04:33), about 21.5 minutes for the panel and 37.5
+for the top. DRC ran on 36 of the panel's 100 windows and 198 of the top's 989,
+with no violation. The release run adds the ``record`` check, which compares the
+main figures with ``runs/signoff.csv`` (15 figures of the panel and 16 of the top,
+all within its 2%), and nothing may be open: the pending list is empty. The frozen configurations were not run with ``--release``, since the
+frozen panel is superseded by the ECO in all eight instances. The console output
+of both release runs is in ``release_1.0/``. Release 1.0 is
+commit ``a1878eb``: its sources, with the records of this run committed after it.

@@ -222,6 +222,28 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (sampled windows)
      - 23,452 and 11,861 placed
      - `make_signoff.rst`_
+   * - make-signoff-3
+     - ``a1878eb``
+     - both levels and the ECO, clean checkout
+     - one uninterrupted make signoff: SIGNOFF PASS panel_eco, expander_eco, panel, expander; own checks pass
+     - +23.9 / +146.6
+     - 0
+     - +9.4 / +9.7
+     - 0
+     - 0 (36 of 100 and 198 of 989 windows)
+     - 23,452 and 11,861 placed
+     - `make_signoff.rst`_
+   * - release-1.0
+     - ``a1878eb``
+     - panel and top ECO
+     - signoff run --release in the build of make-signoff-3: SIGNOFF PASS panel_eco and expander_eco, 30 passed each, record within 2%
+     - +23.9 / +146.6
+     - 0
+     - +9.4 / +9.7
+     - 0
+     - 0 (sampled windows)
+     - 23,452 and 11,861 placed
+     - `make_signoff.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
