@@ -10,7 +10,10 @@ design plan*.
 
 Figures from the layout name the run that made them. The run ``handoff-eco``
 is ``make handoff`` on the databases of the rounding ECO at commit ``f86c364``,
-the layouts that are handed off. The ECO keeps the outline, the pins and the
+the layouts that are handed off. The hand-off folder of release 1.0 (run
+``make-signoff-3`` at commit ``a1878eb``) matches it file by file, apart from
+the two GDS streams, which carry the time they were written, and the folder's
+README, which names the commit. The ECO keeps the outline, the pins and the
 supply straps of the frozen layouts.
 
 Ports and pin sides
