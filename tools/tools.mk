@@ -101,7 +101,7 @@ $(LEVELS:%=$(BUILD)/%/equiv_place.stamp): $(BUILD)/%/equiv_place.stamp: $(BUILD)
 # $(BUILD)/LEVEL/STAGE.stamp runs flow/LEVEL/STAGE.tcl. The stage order is
 # given in the Makefile as prerequisites. The stamp of the stage before counts
 # among the inputs, but that of synthesis does not: the netlist itself does.
-# A level's ECO script is no input of its frozen stages.
+# A level's ECO scripts are no input of its frozen stages.
 layout_level = $(patsubst %/,%,$(dir $(1)))
 
 # Options of the tree builder beyond OpenROAD's, by level, which a clock stage reads
@@ -117,7 +117,7 @@ layout_command = \
 $(BUILD)/%.stamp: FORCE
 	$(call stamped,$@,$(filter-out FORCE %/synth.stamp,$^) $(FLOW_DIR)/$*.tcl \
 	  $(BUILD)/$(call layout_level,$*)/synth/$(call layout_level,$*).v $(BUILD)/$(call layout_level,$*)/constraints.sdc \
-	  $(filter-out %/eco.tcl,$(wildcard $(FLOW_DIR)/$(call layout_level,$*)/* $(FLOW_DIR)/common/* $(FLOW_DIR)/lib/*)), \
+	  $(filter-out %eco.tcl,$(wildcard $(FLOW_DIR)/$(call layout_level,$*)/* $(FLOW_DIR)/common/* $(FLOW_DIR)/lib/*)), \
 	  $(shell $(PNR) --version)$(if $(CTS_ARGS_$(call layout_level,$*)), $(CTS_ARGS_$(call layout_level,$*))), \
 	  $(call layout_command,$(call layout_level,$*),$(notdir $*)))
 
