@@ -153,11 +153,19 @@ check-ir-total:
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/expander/report.json \
 	  --panel $(BUILD)/signoff/panel/report.json
 
-# Both levels from a clean checkout to GDS, the rounding ECO on both, the whole
-# sign-off of each configuration, then the project's own checks on the frozen and
-# the ECO layouts. The ECO's configurations, which are the design handed off, go
-# first. Each panel goes before its top, because the top's run needs its verdict.
-signoff: final-panel abstract-panel final-expander eco-panel eco-expander
+# Both levels from a clean checkout to GDS, the rounding ECO and the SRAM clock-gating
+# ECO on both, the whole sign-off of each configuration, then the project's own checks.
+# Release 1.1, the design handed off, goes first, and release 1.0 follows, because it
+# must still rebuild unchanged and pass. Each panel goes before its top, because the
+# top's run needs its verdict. The drop variants run only their power and drop checks.
+signoff: final-panel abstract-panel final-expander eco-panel eco-expander power-panel power-expander
+	signoff run signoff/panel_power_eco.toml --record
+	signoff run signoff/panel_power_eco_ir.toml --only power,ir --out $(BUILD)/signoff/panel_power_eco_ir
+	signoff run signoff/expander_power_eco.toml --record
+	signoff run signoff/expander_power_eco_ir.toml --only power,ir --out $(BUILD)/signoff/expander_power_eco_ir
+	$(MAKE) check-release-1.0 check-power-area check-power-top-frozen check-sram-clock check-flat-timing-power \
+	  check-clock-power check-scan-power check-vt-power check-ir-total-power check-latency-power check-four-state-power
+	$(MAKE) handoff
 	signoff run signoff/panel_eco.toml --record
 	signoff run signoff/expander_eco.toml --record
 	signoff run signoff/panel.toml --record
@@ -166,13 +174,12 @@ signoff: final-panel abstract-panel final-expander eco-panel eco-expander
 	  check-four-state check-floorplan-panel check-floorplan-expander
 	$(MAKE) check-eco-area check-eco-top-frozen check-flat-timing-eco check-clock-eco check-scan-eco check-vt-eco \
 	  check-ir-total-eco check-latency-eco check-four-state-eco
-	$(MAKE) handoff
 
 # The release bars on the layouts that make signoff built and judged
 .PHONY: release
 release:
-	signoff run signoff/panel_eco.toml --release --out $(BUILD)/release/panel_eco
-	signoff run signoff/expander_eco.toml --release --out $(BUILD)/release/expander_eco
+	signoff run signoff/panel_power_eco.toml --release --out $(BUILD)/release/panel_power_eco
+	signoff run signoff/expander_power_eco.toml --release --out $(BUILD)/release/expander_power_eco
 
 # Rounding ECO
 # The frozen RTL, bench and model stay as they are. Every patch in eco/ is applied
