@@ -1,0 +1,103 @@
+{
+  "top": "expander",
+  "files": [
+    "build/power/source/rtl/macro/fakeram7_256x34.sv",
+    "build/power/source/rtl/macro/fakeram7_64x28.sv",
+    "build/power/source/rtl/macro/fakeram7_128x64.sv",
+    "build/power/source/rtl/sram_256x34.sv",
+    "build/power/source/rtl/sram_64x28.sv",
+    "build/power/source/rtl/sram_128x64.sv",
+    "build/power/source/rtl/clock_gate.sv",
+    "build/power/source/rtl/synchronizer.sv",
+    "build/power/source/rtl/check_arming.sv",
+    "build/power/source/rtl/twiddle.sv",
+    "build/power/source/rtl/mac_lane.sv",
+    "build/power/source/rtl/beam_buffer.sv",
+    "build/power/source/rtl/beam_register.sv",
+    "build/power/source/rtl/panel_config.sv",
+    "build/power/source/rtl/calibrate.sv",
+    "build/power/source/rtl/renormalize_round.sv",
+    "build/power/source/rtl/renormalize.sv",
+    "build/power/source/rtl/output_bank.sv",
+    "build/power/source/rtl/panel.sv",
+    "build/power/source/rtl/reset_control.sv",
+    "build/power/source/rtl/weight_parser.sv",
+    "build/power/source/rtl/beam_broadcast.sv",
+    "build/power/source/rtl/output_buffer.sv",
+    "build/power/source/rtl/panel_crossbar.sv",
+    "build/power/source/rtl/register_crossing.sv",
+    "build/power/source/rtl/register_port.sv",
+    "build/power/source/rtl/expander.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "expander_tb",
+    "files": [
+      "build/power/source/tb/expander_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/half_even"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=calwrite",
+      "+test=refused",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=malformed",
+      "+test=saturation",
+      "+test=rounding"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/bwe_model.py",
+  "macros": [
+    "panel",
+    "fakeram7_256x34",
+    "fakeram7_64x28",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/expander/setup.tcl",
+    "sdc": [
+      "constraints/expander_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_vector",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
