@@ -2,8 +2,8 @@
 """Static IR drop of the top and of a panel added together, against the specification's 3%.
 
 The drops of the two levels add, because a panel's cells see the top's drop at the
-panel's supply pins plus the panel's own. Each level's figure comes from its last
-whole sign-off run (report.json).
+panel's supply pins plus the panel's own. Each level's figure comes from the
+report.json of its sign-off run, whole or of the power and drop checks alone.
 """
 
 import argparse

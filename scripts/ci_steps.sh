@@ -34,6 +34,13 @@ run_step function-expander signoff run signoff/expander.toml --only lock,design,
 run_step function-panel signoff run signoff/panel.toml --only lock,design,bench,mutants,coverage
 run_step eco-source make eco-source
 run_step function-panel-eco signoff run signoff/panel_eco.toml --only lock,design,bench --out build/signoff/panel_eco_function
+run_step power-source make power-source
+run_step function-panel-power signoff run signoff/panel_power_eco.toml --only lock,design,bench --out build/signoff/panel_power_eco_function
+run_step latency-power make check-latency-power
+run_step sram-clock-compare bash -c "python3 scripts/sram_clock_compare.py \
+  --reference 'tests/cases/sram_clock/reference_{corner}.log' --changed 'tests/cases/sram_clock/gated_{corner}.log' && \
+  ! python3 scripts/sram_clock_compare.py \
+  --reference 'tests/cases/sram_clock/reference_{corner}.log' --changed 'tests/cases/sram_clock/late_{corner}.log'"
 run_step synth-panel make synth-panel
 run_step place-panel make place-panel
 run_step floorplan-check-panel make check-floorplan-panel
