@@ -230,6 +230,30 @@ def scan_enable_check(modules, directions):
             return "a loop", inverted
 
         cells = {name: pins for cell, name, pins in module.instances}
+        loads = {}
+        for cell, name, pins in module.instances:
+            for pin, bits in pins.items():
+                for net in bits:
+                    loads.setdefault(net, []).append((cell, name, pin))
+
+        def clocks_scan_flops(net):
+            # Scan flops or module ports behind a gated clock, through buffers and inverters
+            pending, seen = [net], set()
+            while pending:
+                net = pending.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for cell, name, pin in loads.get(net, []):
+                    cell_directions = directions.get(re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_R", cell), {})
+                    if cell_directions.get(pin) == "output":
+                        continue
+                    if re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "A":
+                        pending.extend(cells[name].get("Y", []))
+                    elif not re.match(r"fakeram", cell):
+                        return f"{name} ({cell})"
+            return None
+
         for cell, name, pins in module.instances:
             scan_pin = None
             if re.match(r"(SDFH|ICG)", cell):
@@ -243,6 +267,14 @@ def scan_enable_check(modules, directions):
                 problems.append(f"{module.name}: {name}/{scan_pin} is unconnected")
                 continue
             source, inverted = source_of(bits[0])
+            # A gate that clocks SRAMs alone has its test enable tied low, because no
+            # scan flop needs its clock during shift.
+            if re.match(r"ICG", cell) and re.search(r"\(TIELO", source) and not inverted:
+                sink = clocks_scan_flops(pins["GCLK"][0]) if len(pins.get("GCLK", [])) == 1 else "no clock output"
+                if sink is None:
+                    continue
+                problems.append(f"{module.name}: {name}/SE is tied low, and its clock reaches {sink}")
+                continue
             if source != "scan_en" or inverted:
                 state = " through an odd number of inverters" if inverted else ""
                 problems.append(f"{module.name}: {name}/{scan_pin} comes from {source}{state}")
