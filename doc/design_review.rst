@@ -218,3 +218,88 @@ congestion at the SRAM pin edges and real IR figures needed a layout. On the
 routed panel the SLVT share is 10.1%, global routing has no overflow in front
 of the SRAM pins, and the static drop is 0.69% (the record of the panel's
 routing run has the figures).
+
+Release 1.1: SRAM clock gating
+------------------------------
+
+The plan of the SRAM clock gating was checked in the same way, by working cases
+through it and recomputing its budgets, and no tool was run for the check. It
+also corrected one figure of the plan. The reader's beam bank is read 16 times a
+vector, not about 52, which brings the SRAM power down to about 3.3 mW a panel
+and the estimate to about 6.0 mW a panel and 52 mW for the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R11-1
+     - The drop analysis needs SRAM power no lower than the specification's
+       8.0 mW a panel. Added with ``power.macro_mw`` in the configuration that
+       holds the power goal, the estimates put a panel at 2.68 + 8.0 =
+       10.68 mW or more, over its goal. Left out, the drop is judged at the
+       gated Liberty power, below the estimates, and the top counts each panel
+       at its gated figure.
+     - serious
+     - The goal is judged on the plain configurations. A second configuration
+       of each level includes only the level's limits and adds the estimates
+       with ``power.macro_mw``. The top's second configuration counts each
+       panel at the figure of the panel's, and the summed drop takes both.
+     - Sign-off power and ir of ``panel_power_eco_ir`` and
+       ``expander_power_eco_ir``, ``make check-ir-total-power``
+   * - R11-2
+     - A clock gate in place of ``clkbuf_sram`` drives the 25 fF SRAM clock
+       pin itself. An ICGx1 takes about 154 ps there at SS with a 314 ps slew,
+       over the SRAM's 227 ps maximum transition, and the insertion grows to
+       about 548 ps and the flat skew to about 209 ps. Removing the buffer
+       also changes the released placement.
+     - serious
+     - The gate goes ahead of ``clkbuf_sram``, beside the leaf buffer that
+       feeds it, and takes its clock from that leaf buffer's input. Its cell
+       is sized for each SRAM, so that the SRAM pin arrives within 5 ps of
+       release 1.0 at SS, TT and FF. The enable paths are timed to the gate's
+       clock pin, 70 to 80 ps ahead of the SRAM's.
+     - ``make check-sram-clock``, ``make check-clock-power``, sign-off
+       electrical and clocks of ``panel_power_eco`` and
+       ``expander_power_eco``
+   * - R11-3
+     - The rounding ECO's copy applies every patch in its folder. A gating
+       patch placed there also enters the rounding ECO's RTL and synthesis,
+       whose layout has no gates, and release 1.0 no longer rebuilds
+       unchanged.
+     - serious
+     - The gating patch is kept in a folder of its own and applied to a
+       separate copy after the rounding patches.
+     - ``make check-release-1.0`` in ``make signoff``
+   * - R11-4
+     - The frozen check of the clock tree compares the tree's cells, and the
+       change adds five gates to the tree of each panel.
+     - minor
+     - The panel is held to the rounding ECO's final DEF in ports, pins, pin
+       order, outline, placement and clock tree. The five gates and the five
+       ``clkbuf_sram`` buffers, which the gates now drive, are excepted with
+       the reason given.
+     - Sign-off frozen of ``panel_power_eco``
+   * - R11-5
+     - The plan held that no SRAM is accessed while ``scan_en`` is high. The
+       chip enables come from scan flops, and the shifting data can enable
+       and write an SRAM. Nothing fails, since no SRAM is on a chain, but the
+       statement was false.
+     - minor
+     - The plan and the interface specification state that SRAM contents are
+       not kept across scan shift, and software writes the calibration table
+       again after it.
+     - Interface specification, section *Scan shift*, and
+       ``make check-scan-power``
+
+The function of a gated SRAM (an unclocked macro holds its read data, as it does
+with its enable low), reads, writes, bank swaps, stalls, table writes during
+traffic, each reset and the first cycle after it, the recomputed SRAM power,
+the area of the five gates, the gate's enable setup and the hold at the SRAM
+inputs with a 5 ps allowance were checked and found sound. The slack of each
+enable and SRAM input path needs the layout's reports and is read from them by
+``make check-sram-clock`` and ``make check-flat-timing-power``.

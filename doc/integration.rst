@@ -10,11 +10,20 @@ design plan*.
 
 Figures from the layout name the run that made them. The run ``handoff-eco``
 is ``make handoff`` on the databases of the rounding ECO at commit ``f86c364``,
-the layouts that are handed off. The hand-off folder of release 1.0 (run
+the layouts handed off at release 1.0. The hand-off folder of release 1.0 (run
 ``make-signoff-3`` at commit ``a1878eb``) matches it file by file, apart from
 the two GDS streams, which carry the time they were written, and the folder's
 README, which names the commit. The ECO keeps the outline, the pins and the
 supply straps of the frozen layouts.
+
+Release 1.1 hands off the databases of the power ECO, which puts a clock gate in
+front of each SRAM of the panel (the design plan, section *Release 1.1: SRAM
+clock gating*). The block keeps the outline and the pins of release 1.0, the
+panel keeps every placed cell, and the behaviour at the ports is unchanged. In
+the panel's views the clock pin and the timing arcs change only by the gating,
+whose budget keeps each SRAM clock pin within 5 ps of its release 1.0 arrival.
+The top is closed again flat with the new panel views. Figures in these notes
+are those of release 1.0 where no release 1.1 figure is given.
 
 Ports and pin sides
 -------------------
@@ -123,7 +132,7 @@ These are the arrivals that the port budgets count from (run
 see the clock at about its pin arrival plus this mean. Inside the block the mean
 arrival at the panel clock pins is 234.0 to 236.2 ps at SS, and the panels add a
 mean of 127.0 ps of their own. The budgets file of the hand-off lists both for
-every corner.
+every corner, and that of release 1.1 gives the arrivals of the gated panels.
 
 Resets
 ------
@@ -219,6 +228,10 @@ The tester must change ``scan_en`` only while both clocks are stopped, and the
 chip must hold it at 0 in functional operation. Synchronizer stages are in no
 chain.
 
+The SRAMs are in no chain either, but their chip enables come from scan flops,
+and shifting can write them. After a scan test, software must write the
+calibration tables again (the interface specification, section *Scan shift*).
+
 Power
 -----
 
@@ -228,9 +241,15 @@ the block is split as 2.0% in the top, from the M9 pins to the panel pins and
 the spine cells, and 1.0% inside each panel from its M6 pins. The chip grid's
 own drop up to the M9 pins is outside this budget. Signals use M1 to M7, and M8
 and M9 carry the block's power, so chip signals are not routed across the
-block. The power figures come from the workload run of the testbench, with the
-SRAMs counted at 2.0 mW for each 256x34 or 128x64 and 1.0 mW for each 64x28,
-64 mW for all 40 macros (estimate).
+block. The power and drop figures come from the workload run of the testbench.
+At release 1.0 the block draws 138.35 mW there (run ``make-signoff-3``), and
+the drop rests on the SRAMs' own Liberty power, which is higher than the
+specification's estimates of 2.0 mW for each 256x34 or 128x64 and 1.0 mW for
+each 64x28 (64 mW for all 40 macros, estimate). Release 1.1 clocks each SRAM
+only when it is accessed, which brings the block to about 52 mW (estimate)
+against a goal of 70.0 mW. Its SRAMs then draw less than the estimates, so its
+drop is checked both at the workload's power and with the estimates added to
+each SRAM.
 
 M8 and M9 hookup
 ~~~~~~~~~~~~~~~~
@@ -263,11 +282,11 @@ hookup is the chip's grid on the Pad layer above the block, with horizontal
 straps that cross the M9 straps and V9 vias at every crossing. Each crossing is
 then a feed point.
 
-The block's drop of 1.20% (run ``signoff-expander``) was computed with every
-M9 strap held at the supply over its whole length. A chip that feeds the straps
-only at discrete points adds the resistance of M9 between them, so it must
-land on all 40 straps, with its Pad straps as close together as its own grid
-allows, and check the total drop in its own analysis. No analysis of the block
+The block's drop of 1.20% at release 1.0 (run ``signoff-expander``) was
+computed with every M9 strap held at the supply over its whole length. A chip
+that feeds the straps only at discrete points adds the resistance of M9 between
+them, so it must land on all 40 straps, with its Pad straps as close together
+as its own grid allows, and check the total drop in its own analysis. No analysis of the block
 with discrete feed points has been run.
 
 Hold at the boundary
@@ -332,15 +351,17 @@ uncertainty already counted.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff``, from the routed
-databases of the ECO in ``build/eco/panel`` and ``build/eco/expander`` and the
-flat timing logs of the same netlists. ``HANDOFF_PANEL``, ``HANDOFF_TOP`` and
-``HANDOFF_FLAT`` name other sources, for example::
+``make handoff`` writes every view into ``build/handoff``. At release 1.1 it
+reads the routed databases of the power ECO in ``build/power/panel`` and
+``build/power/expander`` and the flat timing logs of the same netlists. Release
+1.0 was written from the rounding ECO's databases in ``build/eco/panel`` and
+``build/eco/expander``. ``HANDOFF_PANEL``, ``HANDOFF_TOP`` and ``HANDOFF_FLAT``
+name other sources, for example::
 
-    make handoff HANDOFF_PANEL=build/panel HANDOFF_TOP=build/expander
+    make handoff HANDOFF_PANEL=build/eco/panel HANDOFF_TOP=build/eco/expander
 
-for the frozen design. The target reads the databases as they stand and
-rebuilds none of them. The folder's ``README.rst`` lists every file with its
+for release 1.0, or ``build/panel`` and ``build/expander`` for the frozen
+design. The target reads the databases as they stand and rebuilds none of them. The folder's ``README.rst`` lists every file with its
 size, checksum and source, and the commit it was written at.
 
 .. list-table::

@@ -359,7 +359,7 @@ The panel number ``n`` is the physical panel (its ``panel_id``, 0 to 3 in the
 south row from west to east and 4 to 7 in the north row), not its position. The
 calibration entry ``i`` of a panel is ``16 e + bin`` for element ``e`` and
 frequency bin ``bin``. The table is not reset, and a core reset leaves it as it
-was.
+was. Scan shift does not keep it (see `Scan shift`_).
 
 Stopped and running
 ~~~~~~~~~~~~~~~~~~~
@@ -460,6 +460,23 @@ Register reset
   performed and acknowledged as usual. It is never answered with the data or
   acknowledge of an access from before the reset.
 * The core domain, its registers and the vectors in flight are not affected.
+
+Scan shift
+----------
+
+With ``scan_en`` at 1 the scan chains shift on ``core_clk`` and ``reg_clk``.
+The chains hold the registers of both domains except the synchronizer stages,
+so ``CODEBOOK``, ``MAP`` and the other registers hold whatever was shifted in.
+The memories are on no chain, but their chip enables come from registers that
+shift, so the shifting data can read and write them at any address. The
+calibration tables are therefore not kept across scan shift, and software must
+write every entry it uses again afterwards, as after power-up. The beam buffers
+and output banks hold only vectors in flight.
+
+From release 1.1 each memory is clocked only in cycles in which it is read or
+written, in scan shift as in functional operation. No memory is accessed while
+the core domain is in reset, so the memory clocks stop for the whole reset. The
+behaviour at the ports is the same as at release 1.0.
 
 Late change: rounding
 ---------------------

@@ -624,8 +624,10 @@ chains are stitched after placement, and the RTL ties ``scan_out`` low.
 No chain mixes clocks. The synchronizer stages are kept out of the chains, so
 no chain ends on the first stage of a synchronizer. ``scan_en`` reaches the
 scan flops through a buffer tree and not through a register, because a
-registered enable would make the first shift cycle a capture. Clock gates take
-``scan_en`` on their test enable, so all scan flops are clocked during shift.
+registered enable would make the first shift cycle a capture. The clock gates
+in front of flops take ``scan_en`` on their test enable, so all scan flops are
+clocked during shift. The SRAM clock gates of release 1.1 have their test enable
+tied low instead.
 
 Floorplan
 ---------
@@ -838,12 +840,16 @@ panel pins and the spine cells, and the two add to 3% (21 mV). The top is fed
 along its M9 straps, where the chip grid lands on them. The specification
 gives the SRAMs 2.0 mW for each 256x34 or 128x64 and 1.0 mW for each 64x28 for
 the analysis, 8.0 mW a panel and 64 mW in all. The sign-off drop analysis
-instead takes the SRAMs' power from their own Liberty views at the activity of
-the workload run, 14.1 mW a panel (113 mW in all). We keep the Liberty figure
-because it is the higher one, so every drop figure in the run records rests on
-it and errs on the safe side. The SRAM views are typical only, so both figures,
-and the drops computed from them, are estimates. Logic power comes from the same
-workload run.
+takes the SRAMs' power from their own Liberty views at the activity of the
+workload run. At release 1.0 every SRAM is clocked on every cycle, and that
+figure is 14.1 mW a panel (113 mW in all). It is the higher of the two, so the
+drop figures of release 1.0 rest on it alone. Release 1.1 clocks each SRAM only
+when it is accessed, and its Liberty figure falls to about 3.3 mW a panel, below
+the estimates. Its drop is therefore also computed with the estimates added to
+each SRAM, as described under `Release 1.1: SRAM clock gating`_. Both releases
+thus have their drop checked on a basis no lower than the specification's. The
+SRAM views are typical only, so these figures, and the drops computed from
+them, are estimates. Logic power comes from the same workload run.
 
 Layers and threshold voltages
 -----------------------------
@@ -890,6 +896,189 @@ the carry into 2048 and at the -2048 end, in I and in Q, and it repeats vectors
 with a saturated exponent. The model counts these cases when it writes the run
 and stops if any is missing. The truncation data of the same run stays in
 ``tests/cases/rounding``, where the frozen design passes it.
+
+Release 1.1: SRAM clock gating
+------------------------------
+
+At release 1.0 every SRAM is clocked on every cycle, and the SRAM clocks take
+most of the power. At the workload run a panel draws 16.78 mW and the block
+138.35 mW (run ``make-signoff-3``). The Liberty view of each SRAM charges
+1.345 pJ for each clock edge, 2.69 pJ a cycle, so five SRAMs at 1 GHz draw
+5 x 2.69 pJ x 1 GHz = 13.45 mW. With 0.65 mW of leakage (129 uW a macro) the
+SRAMs take 14.1 mW of the panel's 16.78 mW. Release 1.1 gates each SRAM's clock
+with its chip enable, so that an SRAM is clocked only in cycles in which it is
+read or written. Nothing else changes.
+
+The accesses follow from the 64-cycle vector. The calibration table is read 16
+times, once for each element. The writer's beam bank takes 16 beam writes, and
+the reader's bank gives 16 reads, because the beam register is loaded once a
+vector. The output banks take 8 writes and give 8 reads between them, one word
+for two weights. That makes 64 accesses a vector, and the five SRAMs draw
+64 x 2.69 pJ / 64 ns = 2.69 mW of clock power, 3.3 mW with leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 18 22 22
+
+   * - SRAM
+     - Count
+     - Accesses a vector
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - ``fakeram7_256x34``, calibration table
+     - 1
+     - 16
+     - 2.82
+     - 0.80
+   * - ``fakeram7_64x28``, beam banks
+     - 2
+     - 32
+     - 5.64
+     - 1.60
+   * - ``fakeram7_128x64``, output banks
+     - 2
+     - 16
+     - 5.64
+     - 0.93
+   * - All five
+     - 5
+     - 64
+     - 14.1
+     - 3.3
+
+The rest of the panel draws 16.78 - 14.1 = 2.68 mW, so a gated panel comes to
+about 6.0 mW. The top's own logic draws 138.35 - 8 x 16.78 = 4.1 mW, and the
+block comes to about 8 x 6.0 + 4.1 = 52 mW. The power goals of release 1.1 are
+8.0 mW a panel and 70.0 mW for the block at the workload run. The testbench and
+the workload data are those of release 1.0, so both releases are measured on
+the same activity. The figures rest on typical-only SRAM views and on the
+activity of a zero-delay simulation, so they are estimates.
+
+Gate and its place
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper passes its clock through the project's clock-gate wrapper, an
+ICG cell whose enable is the SRAM's chip enable and whose test enable is tied
+low. The macro still sees the chip enable. A cycle with the enable low is now a
+cycle without a clock edge, and the macro model holds its read data in both
+cases, so the function at the ports is unchanged. No flop is added, and the
+scan chains keep their order.
+
+In the released panel each SRAM clock pin is driven by a buffer of its own,
+``clkbuf_sram`` (BUFx12f), which is fed by a leaf buffer of the tree. The gate
+goes ahead of ``clkbuf_sram`` and takes its clock one level higher, from the net
+that feeds the leaf buffer, and it is placed beside that leaf buffer. The gate's
+delay then stands in for the leaf buffer's, and the SRAM pin keeps its arrival.
+The gate cannot take the place of ``clkbuf_sram``, because an ICGx1 driving the
+25 fF SRAM clock pin takes about 154 ps at SS with a 314 ps slew, over the
+SRAM's 227 ps maximum transition.
+
+Each gate is sized so that its SRAM's clock pin arrives within 5 ps of its
+release 1.0 arrival at SS, TT and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - SRAM wrapper
+     - Gate cell
+   * - ``u_calibrate/u_table``
+     - ``ICGx5_ASAP7_75t_L``
+   * - ``u_beam_buffer/u_bank0``
+     - ``ICGx2_ASAP7_75t_L``
+   * - ``u_beam_buffer/u_bank1``
+     - ``ICGx1_ASAP7_75t_L``
+   * - ``u_output_bank/u_bank0``, ``u_output_bank/u_bank1``
+     - ``ICGx3_ASAP7_75t_L``
+
+The ICG cells with the DC suffix are not used. Their clock pin is 5.7 fF at SS
+against 2.1 fF, and the extra load slowed the tap net, which the gate shares
+with other sinks of the tree. The five gates and their five tie cells add
+1.66 um\ :sup:`2` to a panel, 0.04% of its 3,725.7 um\ :sup:`2` of cells.
+
+Clock budget
+~~~~~~~~~~~~
+
+At release 1.0 the SRAM clock pins sit at the late end of the flat tree. The
+latest flat arrival at TT and FF is an SRAM pin (323.1 and 268.5 ps, beam bank 0
+of ``u_panel4``), and at SS it is a register-port flop at 423.7 ps. The flat
+skew at SS is 85.4 ps against the 100 ps limit. Delay added in front of an SRAM
+therefore goes almost straight into insertion and skew. The gate's clock pin
+also loads the tap net, which delays the other sinks of that net by a few
+picoseconds, so the registers behind those leaf buffers move later too. They lie
+well inside the late end, which the SRAM pins hold. With every SRAM clock pin
+within 5 ps of release 1.0 the flat skew at SS can grow to about 90 ps, and the
+insertion stays far below 595 ps. The insertion and skew budgets of the `Clock
+tree`_ section stand unchanged, and both are measured flat again.
+
+Because the gate takes its clock one level higher, its clock pin arrives about
+70 to 80 ps before its SRAM's clock pin at SS. The chip-enable paths are timed
+to the gate's clock pin, by the setup check of the ICG cell on its enable input,
+and so have those 70 to 80 ps less than a path to the SRAM pin. The panel's
+worst setup slack at release 1.0 is +23.9 ps, so every enable path is read with
+the clock-gating check at SS. Hold at the SRAM inputs moves with the SRAM pin's
+arrival, by at most 5 ps, and with the rerouted enable nets, and is read at FF.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+No SRAM is accessed while the core is in reset, so the SRAM clocks stop for the
+whole reset. With the test enable tied low, the gate follows the chip enable
+alone in scan shift too. No SRAM is on a chain, but the chip enables come from
+scan flops, and the shifting data can enable and write an SRAM, as it could at
+release 1.0. SRAM contents are therefore not kept across scan shift. Only the
+calibration table holds configuration, since the beam and output banks hold
+vectors in flight, and the interface specification asks software to write the
+table again after scan shift.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+The change is a second ECO on the released panel database, after the rounding
+ECO. The RTL patch is kept apart from the rounding patches and applied to a copy
+of its own, made from the rounding ECO's patched source. The rounding ECO's
+copy takes every patch beside it, and release 1.0 must still rebuild unchanged.
+The gated copy is synthesized and checked for equivalence by the panel's own
+rules.
+
+On the layout, one gate and one TIELO cell on its test enable are added for each
+SRAM and placed beside the leaf buffer, with every other cell locked, and only
+the nets whose pins changed are routed again. The panel is held to the rounding
+ECO's final DEF in its ports, pins, pin order, outline, placement and clock
+tree. The gates, which are new cells of the tree, and the ``clkbuf_sram``
+buffers, which the gates now drive, are the listed exceptions. The tie cells are
+not part of the tree. The top is then closed again flat with the new panel
+views, and its layout is expected to stay as it was.
+
+Drop analysis
+~~~~~~~~~~~~~
+
+Gated, the SRAMs' Liberty power at the workload run falls below the
+specification's estimates for the drop analysis, 3.3 against 8.0 mW a panel.
+Each level therefore has a second sign-off configuration for the drop. It
+includes only that level's limits and adds the estimate to each SRAM (2.0 mW for
+each 256x34 or 128x64 and 1.0 mW for each 64x28), so the SRAM power there is the
+gated Liberty power plus the estimate and never lower than the estimate. The
+top's second configuration counts each panel at the figure of the panel's
+second configuration, and the summed drop check takes both the plain and the
+second runs. The limits stay 1.0% for the panel, 2.0% for the top and 3% in
+all.
+
+The power goals are judged only on the plain configurations. The estimates are
+power that the panel does not draw, and with them a panel would come to at least
+2.68 + 8.0 = 10.68 mW, over its goal.
+
+Checks
+~~~~~~
+
+Release 1.0 is rebuilt beside release 1.1, and its four final DEFs (panel, top
+and both layouts of the rounding ECO) must match those of ``make-signoff-3`` by
+their md5 sums. For release 1.1 the project's own checks compare all 40 SRAM
+clock pin arrivals, flat, at SS, TT and FF with those of release 1.0 against the
+5 ps limit, and read the gating check of each enable at SS and the hold at the
+SRAM inputs at FF. The flat clock, flat timing, scan shift, summed drop and
+changed area checks of the rounding ECO are repeated on the new layouts. The
+measured before-and-after table is in the run record of the power ECO.
 
 Verification
 ------------
