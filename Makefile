@@ -171,7 +171,7 @@ signoff: final-panel abstract-panel final-expander eco-panel eco-expander power-
 	signoff run signoff/panel.toml --record
 	signoff run signoff/expander.toml --record
 	$(MAKE) check-flat-timing check-clock check-scan check-vt check-ir-total check-latency \
-	  check-four-state check-floorplan-panel check-floorplan-expander
+	  check-four-state check-floorplan-panel check-floorplan-expander equiv-panel
 	$(MAKE) check-eco-area check-eco-top-frozen check-flat-timing-eco check-clock-eco check-scan-eco check-vt-eco \
 	  check-ir-total-eco check-latency-eco check-four-state-eco
 
