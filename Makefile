@@ -157,10 +157,12 @@ check-ir-total:
 # ECO on both, the whole sign-off of each configuration, then the project's own checks.
 # Release 1.1, the design handed off, goes first, and release 1.0 follows, because it
 # must still rebuild unchanged and pass. Each panel goes before its top, because the
-# top's run needs its verdict. The drop variants run only their power and drop checks.
+# top's run needs its verdict. The panel's drop variant runs whole, because the top's
+# variant takes the panel's power only from a whole run, and the top's variant runs only
+# its power and drop checks.
 signoff: final-panel abstract-panel final-expander eco-panel eco-expander power-panel power-expander
 	signoff run signoff/panel_power_eco.toml --record
-	signoff run signoff/panel_power_eco_ir.toml --only power,ir --out $(BUILD)/signoff/panel_power_eco_ir
+	signoff run signoff/panel_power_eco_ir.toml --record
 	signoff run signoff/expander_power_eco.toml --record
 	signoff run signoff/expander_power_eco_ir.toml --only power,ir --out $(BUILD)/signoff/expander_power_eco_ir
 	$(MAKE) check-release-1.0 check-power-area check-power-top-frozen check-sram-clock check-flat-timing-power \

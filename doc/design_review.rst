@@ -249,8 +249,9 @@ and the estimate to about 6.0 mW a panel and 52 mW for the block.
        of each level includes only the level's limits and adds the estimates
        with ``power.macro_mw``. The top's second configuration counts each
        panel at the figure of the panel's, and the summed drop takes both.
-     - Sign-off power and ir of ``panel_power_eco_ir`` and
-       ``expander_power_eco_ir``, ``make check-ir-total-power``
+     - Whole sign-off of ``panel_power_eco_ir``, power and ir of
+       ``expander_power_eco_ir``, and ``make check-ir-total-power``, which
+       also holds the top's panel power to eight times the panel's
    * - R11-2
      - A clock gate in place of ``clkbuf_sram`` drives the 25 fF SRAM clock
        pin itself. An ICGx1 takes about 154 ps there at SS with a 314 ps slew,

@@ -1060,8 +1060,10 @@ includes only that level's limits and adds the estimate to each SRAM (2.0 mW for
 each 256x34 or 128x64 and 1.0 mW for each 64x28), so the SRAM power there is the
 gated Liberty power plus the estimate and never lower than the estimate. The
 top's second configuration counts each panel at the figure of the panel's
-second configuration, and the summed drop check takes both the plain and the
-second runs. The limits stay 1.0% for the panel, 2.0% for the top and 3% in
+second configuration, which therefore runs whole, since the top takes a
+panel's power only from a whole run. The summed drop check takes both the
+plain and the second runs, and checks that each top counted its panels at the
+power of the panel run beside it. The limits stay 1.0% for the panel, 2.0% for the top and 3% in
 all.
 
 The power goals are judged only on the plain configurations. The estimates are

@@ -117,11 +117,12 @@ check-vt-power: $(POWER_PANEL)/eco.stamp $(POWER_TOP)/eco.stamp
 	python3 scripts/vt_share.py $(POWER_TOP)/6_final.v --top expander --max-slvt $(SLVT_LIMIT)
 
 # Summed drop: at the workload's power, and on the basis of the specification's SRAM estimates
+# The top's runs must count the panels at the power of the panel's runs beside them.
 check-ir-total-power:
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/expander_power_eco/report.json \
-	  --panel $(BUILD)/signoff/panel_power_eco/report.json
+	  --panel $(BUILD)/signoff/panel_power_eco/report.json --panels 8
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/expander_power_eco_ir/report.json \
-	  --panel $(BUILD)/signoff/panel_power_eco_ir/report.json
+	  --panel $(BUILD)/signoff/panel_power_eco_ir/report.json --panels 8
 
 # Latency and four-state benches on the gated RTL
 $(POWER_BUILD)/latency.f $(POWER_BUILD)/four_state.f: $(POWER_BUILD)/%.f: $(POWER_BUILD)/source.stamp

@@ -11,12 +11,12 @@ import json
 import sys
 
 
-def drop_of(path):
+def figure_of(path, name):
     with open(path) as stream:
         report = json.load(stream)
-    figure = report.get("figures", {}).get("ir_drop_pct")
+    figure = report.get("figures", {}).get(name)
     if not isinstance(figure, (int, float)):
-        raise ValueError(f"{path} has no ir_drop_pct figure")
+        raise ValueError(f"{path} has no {name} figure")
     return float(figure)
 
 
@@ -25,14 +25,27 @@ def main():
     parser.add_argument("--top", required=True, help="the top level's report.json")
     parser.add_argument("--panel", required=True, help="the panel's report.json")
     parser.add_argument("--limit", type=float, default=3.0, help="limit in percent of the supply")
+    parser.add_argument("--panels", type=int, default=0,
+                        help="also require the top's macro power to be this many times the panel's power")
     arguments = parser.parse_args()
 
     try:
-        top = drop_of(arguments.top)
-        panel = drop_of(arguments.panel)
+        top = figure_of(arguments.top, "ir_drop_pct")
+        panel = figure_of(arguments.panel, "ir_drop_pct")
+        if arguments.panels:
+            macros = figure_of(arguments.top, "macro_power_mw")
+            panel_power = figure_of(arguments.panel, "power_mw")
     except (OSError, ValueError) as error:
         print(f"check_ir_total: {error}", file=sys.stderr)
         return 2
+
+    # The top's drop must rest on the panels' power of the same pair of runs.
+    if arguments.panels:
+        expected = arguments.panels * panel_power
+        print(f"Panels at the top: {macros:.2f} mW, against {arguments.panels} x {panel_power:.3f} = {expected:.2f} mW")
+        if abs(macros - expected) > 0.01 * expected:
+            print("FAILED the top's run counts the panels at another power than the panel's run")
+            return 1
 
     total = top + panel
     verdict = "within" if total <= arguments.limit else "over"

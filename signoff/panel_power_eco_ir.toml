@@ -3,7 +3,8 @@
 # gating). Gated, the SRAMs' Liberty power at the workload lies below those estimates, so
 # the drop is also judged on this basis. It includes the panel's limits alone, because the
 # added estimates are no power the panel draws and the power goal is judged in
-# panel_power_eco. make signoff runs its power and ir checks.
+# panel_power_eco. make signoff runs it whole, because the top's variant takes a panel's
+# power only from a whole run.
 include = "signoff/panel.limits.toml"
 name = "panel_power_eco_ir"
 design = "designs/panel_power_eco.json"
