@@ -132,7 +132,10 @@ These are the arrivals that the port budgets count from (run
 see the clock at about its pin arrival plus this mean. Inside the block the mean
 arrival at the panel clock pins is 234.0 to 236.2 ps at SS, and the panels add a
 mean of 127.0 ps of their own. The budgets file of the hand-off lists both for
-every corner, and that of release 1.1 gives the arrivals of the gated panels.
+every corner. At release 1.1 the gates load two tap nets of each panel's tree,
+and the panels add a mean of 128.8 ps at SS, 97.2 ps at TT and 80.0 ps at FF,
+with the block's registers at 383.2, 293.7 and 242.7 ps (run
+``make-signoff-4``).
 
 Resets
 ------
@@ -246,10 +249,11 @@ At release 1.0 the block draws 138.35 mW there (run ``make-signoff-3``), and
 the drop rests on the SRAMs' own Liberty power, which is higher than the
 specification's estimates of 2.0 mW for each 256x34 or 128x64 and 1.0 mW for
 each 64x28 (64 mW for all 40 macros, estimate). Release 1.1 clocks each SRAM
-only when it is accessed, which brings the block to about 52 mW (estimate)
-against a goal of 70.0 mW. Its SRAMs then draw less than the estimates, so its
-drop is checked both at the workload's power and with the estimates added to
-each SRAM.
+only when it is accessed, which brings the block to 31.97 mW at the workload run
+against a goal of 70.0 mW (run ``make-signoff-4``). Its SRAMs then draw less
+than the estimates, so its drop is checked both at the workload's power (0.26%
+in the top, 0.14% in a panel) and with the estimates added to each SRAM (0.82%
+and 0.29%, with the block at 95.97 mW).
 
 M8 and M9 hookup
 ~~~~~~~~~~~~~~~~
@@ -346,7 +350,11 @@ which is the check we have that the views model a boundary faithfully:
 The views and the flat figures both come from run ``handoff-eco``, the flat
 figures from its flat timing reports. The smallest hold slack at the panel
 boundary is 36.0 ps, from panel to spine at FF, with the 8 ps of hold
-uncertainty already counted.
+uncertainty already counted. With the gated panels' views of release 1.1 the
+budgets file gives +174.7 and +66.9 ps of hold into the panels at SS and FF,
+and +79.9 and +38.5 ps out of them (run ``make-signoff-4``). The comparison
+with flat timing was not repeated for release 1.1; the flat check of that run
+finds +8.2 ps of hold at FF over the whole design.
 
 Hand-off views
 --------------

@@ -173,3 +173,19 @@ The three remaining survivors rest on reading the RTL and the mutated netlist an
 were not proved by a tool. The change in the refused run's data is its setup
 alone, since its codebook, map writes and vectors are drawn as before, and the
 expander bench still passes all nine runs in about 9 s of simulation.
+
+Release 1.1
+-----------
+
+On the gated RTL (run ``make-signoff-4``) the panel's draw caught 48 of 50
+(29 of 30 over all modules, 19 of 20 in control logic) and the top's 48 of 50
+(28 of 30 and 20 of 20). The survivors are the same mutations as above, so the
+same reasoning covers them: in the panel mutant 8 (``panel.sv`` line 145) and
+mutant 108 (``renormalize.sv`` line 169, numbered 109 in the earlier draw), and
+at the top mutant 17 (``clock_gate.sv`` line 11, on the gate of beam register
+entry 14 of ``u_panel7`` as before, not on an SRAM's gate) and mutant 19
+(``fakeram7_128x64.sv`` line 15). As before, their equivalence rests on reading
+the RTL and the netlist, and was not proved. The mutant that held the output
+bank's chip enable high inside the macro model (106 at release 1.0, 105 now) is
+proved equivalent by the sign-off this time: the macro is now clocked only when
+its chip enable is high, so the model's own test of the enable changes nothing.
