@@ -238,3 +238,66 @@ all within its 2%), and nothing may be open: the pending list is empty. The froz
 frozen panel is superseded by the ECO in all eight instances. The console output
 of both release runs is in ``release_1.0/``. Release 1.0 is
 commit ``a1878eb``: its sources, with the records of this run committed after it.
+
+Run at ``c299aaa`` (make-signoff-4), release 1.1
+------------------------------------------------
+
+A first run at ``4d9fdf0`` was stopped after seven minutes, in the panel's
+first sign-off, when the development build showed that the top's drop variant
+counted its panels at 0 mW (``power_eco.rst``). ``c299aaa`` runs the panel's
+variant whole and checks the panels' power at the top, and the run was started
+again from a fresh clone. Wall time 207 min 54 s (09:04 to 12:32).
+
+The clone had no copy of the locked files beside it when the run started, so
+the ``lock`` check of ``panel_power_eco`` and ``panel_power_eco_ir`` had nothing
+to compare (``N/A lock: there is no ../shared/lock``). The copy was put in place
+during the second of those runs, and every later run compared the lock and
+passed it.
+
+The build and both ECOs took 8 minutes. Release 1.1 came first::
+
+    SIGNOFF PASS panel_power_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS panel_power_eco_ir: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander_power_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL expander_power_eco_ir (not signed off): 2 passed; not run: ...
+
+with its own checks::
+
+    panel/6_final.def: OK                 (and the other three DEFs of release 1.0)
+    changed cell area 1.66 um2, 0.04% of the frozen cell area, limit under 2%
+    whole DEF: byte-identical             (top against release 1.0)
+    SRAM clock pins: every pin within 5.0 ps of the reference at SS, TT, FF, every enable meets setup at SS, every input meets hold at FF
+    Flat timing at SS in mode func: no negative slack      (setup +17.8 ps, hold +22.6 ps)
+    Flat timing at FF in mode func: no negative slack      (setup +326.8 ps, hold +8.2 ps)
+    Flat timing at SS in mode shift: no negative slack     (setup +816.5 ps)
+    Flat timing at FF in mode shift: no negative slack     (hold +8.2 ps)
+    Clock check at SS: insertion 423.8 ps, skew 85.4 ps; TT 323.0 and 61.5 ps; FF 269.4 and 51.2 ps
+    scan shift: PASS                      (panel, 2 chains; expander, 17 chains)
+    SLVT share of panel: 10.0%, of expander: 8.5%
+    Panels at the top: 27.88 mW, against 8 x 3.485 = 27.88 mW
+    IR drop: top 0.26% + panel 0.14% = 0.41%, within the limit of 3.0%
+    Panels at the top: 91.88 mW, against 8 x 11.485 = 91.88 mW
+    IR drop: top 0.82% + panel 0.29% = 1.11%, within the limit of 3.0%
+    LATENCY PASS, FOUR-STATE PASS         (gated RTL)
+
+and then wrote the hand-off folder from ``build/power/panel`` and
+``build/power/expander``. The final DEFs of release 1.1 are byte-identical to
+those of the development build (``power-eco-dev``), and every sign-off figure
+of ``panel_power_eco`` matches that build's but the simulation time.
+
+Release 1.0 and the frozen design followed:
+
+::
+
+    SIGNOFF PASS panel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check of the frozen and the rounding ECO designs passed as in
+``make-signoff-3``, now with ``make equiv-panel`` on the frozen panel too
+(``Verdict: EQUIVALENT``). The four DEFs of release 1.0 matched
+``make-signoff-3``'s sums, and ``runs/signoff.csv``, written anew by
+``--record``, kept every row of release 1.0 and the frozen design as it was and
+gained the rows of ``panel_power_eco``, ``panel_power_eco_ir`` and
+``expander_power_eco``.

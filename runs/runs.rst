@@ -244,6 +244,32 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (sampled windows)
      - 23,452 and 11,861 placed
      - `make_signoff.rst`_
+   * - power-eco-dev
+     - ``4d9fdf0`` and before
+     - panel ECO (clock gating), top
+     - gate cells chosen over eight routed attempts; whole sign-off of
+       panel_power_eco failed only frozen (except names) and record, before
+       both were fixed; drop variants first run with their power and ir alone
+     - +23.9 / +146.6
+     - 0
+     - +7.6 / +9.7
+     - 0
+     - 0 (36 of 100 windows)
+     - 23,462 placed, 10 cells added
+     - `power_eco.rst`_
+   * - make-signoff-4
+     - ``c299aaa``
+     - both levels, all six configurations
+     - one uninterrupted make signoff: SIGNOFF PASS panel_power_eco,
+       panel_power_eco_ir, expander_power_eco, panel_eco, expander_eco, panel,
+       expander; own checks pass; 207 min 54 s
+     - +23.9 / +146.6
+     - 0
+     - +7.6 / +9.7
+     - 0
+     - 0 (36 of 100 and 198 of 989 windows)
+     - 23,462 and 11,861 placed
+     - `make_signoff.rst`_, `power.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
@@ -255,3 +281,5 @@ estimate after placement. Records of the runs are beside this table, and
 .. _panel_route.rst: panel_route.rst
 .. _top_route.rst: top_route.rst
 .. _mutants.rst: mutants.rst
+.. _power_eco.rst: power_eco.rst
+.. _power.rst: power.rst

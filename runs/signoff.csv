@@ -27,6 +27,20 @@ expander_eco,setup_slack_ns,0.146564
 expander_eco,synth_cells,5811
 expander_eco,timed_endpoints,9680
 expander_eco,wire_length_um,173080
+expander_power_eco,bench_cycles_per_vector,64
+expander_power_eco,cell_area_um2,1675.26
+expander_power_eco,core_area_um2,94497.1
+expander_power_eco,die_area_um2,95901.9
+expander_power_eco,excepted_endpoints,296
+expander_power_eco,exceptions,14
+expander_power_eco,hold_slack_ns,0.009693
+expander_power_eco,max_delays_ns,1
+expander_power_eco,period_ns,1
+expander_power_eco,power_mw,31.9699
+expander_power_eco,setup_slack_ns,0.146564
+expander_power_eco,synth_cells,5811
+expander_power_eco,timed_endpoints,9680
+expander_power_eco,wire_length_um,173080
 panel,bench_cycles_per_vector,64
 panel,cell_area_um2,3699.49
 panel,core_area_um2,9048
@@ -53,3 +67,29 @@ panel_eco,setup_slack_ns,0.023903
 panel_eco,synth_cells,21582
 panel_eco,timed_endpoints,17318
 panel_eco,wire_length_um,115698
+panel_power_eco,bench_cycles_per_vector,64
+panel_power_eco,cell_area_um2,3727.36
+panel_power_eco,core_area_um2,9048
+panel_power_eco,die_area_um2,9463.59
+panel_power_eco,excepted_endpoints,0
+panel_power_eco,exceptions,2
+panel_power_eco,hold_slack_ns,0.007584
+panel_power_eco,period_ns,1
+panel_power_eco,power_mw,3.48523
+panel_power_eco,setup_slack_ns,0.023903
+panel_power_eco,synth_cells,21585
+panel_power_eco,timed_endpoints,17328
+panel_power_eco,wire_length_um,115793
+panel_power_eco_ir,bench_cycles_per_vector,64
+panel_power_eco_ir,cell_area_um2,3727.36
+panel_power_eco_ir,core_area_um2,9048
+panel_power_eco_ir,die_area_um2,9463.59
+panel_power_eco_ir,excepted_endpoints,0
+panel_power_eco_ir,exceptions,2
+panel_power_eco_ir,hold_slack_ns,0.007584
+panel_power_eco_ir,period_ns,1
+panel_power_eco_ir,power_mw,11.4852
+panel_power_eco_ir,setup_slack_ns,0.023903
+panel_power_eco_ir,synth_cells,21585
+panel_power_eco_ir,timed_endpoints,17328
+panel_power_eco_ir,wire_length_um,115793
