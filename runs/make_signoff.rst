@@ -250,9 +250,9 @@ again from a fresh clone. Wall time 207 min 54 s (09:04 to 12:32).
 
 The clone had no copy of the locked files beside it when the run started, so
 the ``lock`` check of ``panel_power_eco`` and ``panel_power_eco_ir`` had nothing
-to compare (``N/A lock: there is no ../shared/lock``). The copy was put in place
+to compare and was not applicable. The copy was put in place
 during the second of those runs, and every later run compared the lock and
-passed it.
+passed it. Both panel runs compared it later, in run ``release-1.1`` below.
 
 The build and both ECOs took 8 minutes. Release 1.1 came first::
 
@@ -301,3 +301,55 @@ Every own check of the frozen and the rounding ECO designs passed as in
 ``--record``, kept every row of release 1.0 and the frozen design as it was and
 gained the rows of ``panel_power_eco``, ``panel_power_eco_ir`` and
 ``expander_power_eco``.
+
+Release 1.1 (run release-1.1, at ``f075ced``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of ``make-signoff-4`` was lost with its machine before ``make
+release`` had ended, so the release bars ran in a new build. A fresh clone of
+``f075ced``, which differs from ``c299aaa`` only in records and documents, with
+an empty build folder and the locked files beside it, ran (12:46 to 14:15)::
+
+    make final-panel abstract-panel final-expander eco-panel eco-expander power-panel power-expander
+    signoff run signoff/panel_power_eco.toml
+    make release
+
+The build and both ECOs took 8 minutes (12:46 to 12:54). The four final DEFs of
+release 1.0 matched ``release_1.0/final_def.md5``, and the whole sign-off of
+``panel_power_eco``, which the top's run reads for the panels' power and
+verdict, passed with every figure equal to ``make-signoff-4``'s::
+
+    SIGNOFF PASS panel_power_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This time the ``lock`` check had the locked files to compare and passed (3 of
+3 items). ``make release`` then ran ``signoff run --release`` on the two
+configurations of release 1.1 (outputs in ``build/release/``)::
+
+    SIGNOFF PASS panel_power_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS expander_power_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 57 min 14 s (13:18:06 to 14:15:20), about 17 minutes for the panel and
+40 for the top, 39 of them in DRC. The ``record`` check found the main figures
+within 2% of ``runs/signoff.csv`` (15 figures of the panel and 16 of the top),
+and nothing was open: the pending list is empty. Every figure printed equals
+``make-signoff-4``'s: panel 3.4852 mW, setup +23.9 ps, hold +7.6 ps, cell area
+3,727.4 um2; top 31.97 mW, setup +146.6 ps, hold +9.7 ps. DRC ran on 36 of the
+panel's 100 windows and 198 of the top's 989, with no violation. ``frozen`` is
+not applicable at the top, which has no ``[frozen]`` table (its DEF is
+byte-identical to release 1.0's; ``make check-power-top-frozen`` stands in).
+
+Last, the panel's drop variant ran whole once more in the same build (14:20 to
+14:47), so that it too compares the locked files::
+
+    SIGNOFF PASS panel_power_eco_ir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` passed (2 of 2 items), ``record`` within 2% of its 15 figures,
+and power 11.485 mW a panel as in ``make-signoff-4``. The two panel runs whose
+``lock`` check was not applicable in ``make-signoff-4`` have thus compared it
+and passed, on the same layouts.
+
+The console output of both release runs is in ``release_1.1/``, and
+``release_1.1/final_def.md5`` holds the sums of the two final DEFs of release
+1.1 from this build, written by ``md5sum`` in the build folder. Release 1.1 is
+commit ``c299aaa``: its sources, with the records of ``make-signoff-4`` and of
+this run committed after it.

@@ -270,6 +270,19 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (36 of 100 and 198 of 989 windows)
      - 23,462 and 11,861 placed
      - `make_signoff.rst`_, `power.rst`_
+   * - release-1.1
+     - ``f075ced``
+     - panel and top, release 1.1
+     - new build of both levels and both ECOs, whole sign-off of
+       panel_power_eco, then make release: SIGNOFF PASS panel_power_eco and
+       expander_power_eco with --release, 30 passed each, record within 2%
+     - +23.9 / +146.6
+     - 0
+     - +7.6 / +9.7
+     - 0
+     - 0 (36 of 100 and 198 of 989 windows)
+     - 23,462 and 11,861 placed
+     - `make_signoff.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
