@@ -41,6 +41,10 @@ run_step sram-clock-compare bash -c "python3 scripts/sram_clock_compare.py \
   --reference 'tests/cases/sram_clock/reference_{corner}.log' --changed 'tests/cases/sram_clock/gated_{corner}.log' && \
   ! python3 scripts/sram_clock_compare.py \
   --reference 'tests/cases/sram_clock/reference_{corner}.log' --changed 'tests/cases/sram_clock/late_{corner}.log'"
+run_step traffic-window bash -c "make check-traffic-window && \
+  ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/stalls.log signoff/panel_power_eco_traffic.toml && \
+  ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log tests/cases/traffic_window/shifted.toml && \
+  ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log signoff/panel_power_eco_traffic.toml"
 run_step synth-panel make synth-panel
 run_step place-panel make place-panel
 run_step floorplan-check-panel make check-floorplan-panel
