@@ -226,7 +226,11 @@ The plan of the SRAM clock gating was checked in the same way, by working cases
 through it and recomputing its budgets, and no tool was run for the check. It
 also corrected one figure of the plan. The reader's beam bank is read 16 times a
 vector, not about 52, which brings the SRAM power down to about 3.3 mW a panel
-and the estimate to about 6.0 mW a panel and 52 mW for the block.
+and the estimate to about 6.0 mW a panel and 52 mW for the block. The review
+did not catch that the estimate counts the rest of the panel at its average
+over the workload run, most of which is register setup: measured at full rate
+(run ``power-traffic``, ``runs/power.rst``), the SRAMs draw 3.19 mW as
+estimated, but a panel draws 13.69 mW and the block 114.9 mW.
 
 .. list-table::
    :header-rows: 1

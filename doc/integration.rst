@@ -255,6 +255,13 @@ than the estimates, so its drop is checked both at the workload's power (0.26%
 in the top, 0.14% in a panel) and with the estimates added to each SRAM (0.82%
 and 0.29%, with the block at 95.97 mW).
 
+Most of the workload run is register setup. Under sustained traffic, one vector
+in 64 cycles, the block draws 114.9 mW and a panel 13.69 mW (run
+``power-traffic``, over 31 vectors of that run), above the goals of 70.0 and
+8.0 mW, which are stated for the whole run. Plan the supply and the thermal
+budget on the full-rate figure. The drop at that power is 0.98% in the top and
+0.19% in a panel.
+
 M8 and M9 hookup
 ~~~~~~~~~~~~~~~~
 

@@ -954,6 +954,16 @@ the workload data are those of release 1.0, so both releases are measured on
 the same activity. The figures rest on typical-only SRAM views and on the
 activity of a zero-delay simulation, so they are estimates.
 
+The estimate of about 6.0 mW counts the SRAMs at full rate but the rest of the
+panel at its average over the workload run, most of which is register setup
+with the datapath idle. Measured over the steady traffic of that run alone (31
+vectors, one in 64 cycles), the SRAMs of a panel draw 3.19 mW, as estimated,
+but the rest of the panel draws 10.5 mW, since its datapath switches in every
+cycle at full rate: the five MAC lanes alone draw 6.8 mW. A panel
+then draws 13.69 mW and the block 114.9 mW, above the goals of 8.0 and 70.0 mW,
+which are stated for the workload run and met there (``runs/power.rst``, Power
+at full rate).
+
 Gate and its place
 ~~~~~~~~~~~~~~~~~~
 

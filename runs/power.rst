@@ -105,3 +105,119 @@ against 0.14%, 0.26% and 0.41% at the workload's own power, and 0.69%, 1.20% and
 All these figures are estimates. The SRAMs have typical views only, the power
 of their accesses is what those views state, and the activity comes from a
 simulation without cell delays, so glitches are left out.
+
+Power at full rate (run power-traffic)
+--------------------------------------
+
+The workload run lasts 29.2 to 31.9 us, and its 40 vectors take about 2.6 us of
+it: the rest is the register setup, with the datapath idle and, from release
+1.1, the SRAMs unclocked. The goals are stated for the whole run, but the radio
+unit's thermal budget is set by sustained traffic. The traffic variants
+``panel_power_eco_traffic`` and ``expander_power_eco_traffic`` take the same
+layouts, limits and run, and count activity only from the first word of vector
+8 to the first word of vector 39 on output 0: 31 vectors in 1,984 cycles, the
+span over which the bench measures its 64 cycles a vector.
+
+The bench samples ``reg_ack`` in the same time step as the register that drives
+it, so each register access of the setup takes one ``reg_clk`` cycle less in
+Verilator, which times the RTL around the hardened panel in sign-off's panel
+run, than in the project's simulator, which agrees with the top's netlist in
+sign-off's top run. The access itself, from ``reg_req`` to ``reg_ack``, takes
+35 ns in both; only the bench's next request comes one cycle sooner. The
+panel's window therefore lies at 26,969.5 to 28,953.5 ns and the top's at
+29,664.5 to 31,648.5 ns. ``make check-traffic-window`` runs
+``tests/traffic_window/traffic_window_tb.sv`` around the unchanged bench in both
+simulators and fails unless each variant names its window and both are equally
+long (``tests/cases/traffic_window`` has the cases that it must fail), and
+sign-off confirmed each window (``activity is counted from 26969.5 to 28953.5 ns
+of the run's 29217.5``, and ``from 29664.5 to 31648.5 ns of the run's
+31912.5``).
+
+Run ``power-traffic`` used the build of run ``release-1.1`` (``f075ced``, the
+layouts of release 1.1) with the configurations of ``c463dac``: the panel's
+variant whole with ``--record``, and the top's power and drop checks. The
+tables were written by ``scripts/power_table.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - panel, whole run (panel_power_eco)
+     - panel, traffic (panel_power_eco_traffic)
+   * - Total
+     - 3.49
+     - 13.69
+   * - Clock network
+     - 0.86
+     - 1.57
+   * - Sequential
+     - 1.29
+     - 4.18
+   * - Combinational
+     - 0.45
+     - 4.75
+   * - Macros
+     - 0.89
+     - 3.19
+   * - Leakage, within the groups above (a top's panels are under Macros)
+     - 0.69
+     - 0.68
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - block, whole run (expander_power_eco)
+     - block, traffic (expander_power_eco_traffic)
+   * - Total
+     - 31.97
+     - 114.90
+   * - Clock network
+     - 1.52
+     - 1.52
+   * - Sequential
+     - 2.39
+     - 2.62
+   * - Combinational
+     - 0.17
+     - 1.26
+   * - Macros
+     - 27.88
+     - 109.50
+   * - Leakage, within the groups above (a top's panels are under Macros)
+     - 0.02
+     - 0.02
+   * - Top's own cells (total less macros)
+     - 4.09
+     - 5.40
+
+At full rate the SRAMs of a panel draw 3.19 mW, close to the plan's 3.3 mW. The
+rest of the panel draws 10.5 mW, where the plan had taken 2.68 mW, its average
+over the whole run. By the sign-off's power of each instance, the five MAC
+lanes draw 6.84 mW, the calibration unit 1.77 mW, the beam buffer 1.71 mW and
+the output bank 1.08 mW (each with its SRAMs), the renormalizer 0.37 mW, and the
+clock tree and the cells outside these units 1.75 mW.
+
+A panel therefore draws 13.69 mW at full rate against the goal of 8.0 mW, and
+the block 114.9 mW against 70.0 mW. The panel's variant includes the panel's
+locked limits, so its sign-off fails the goal::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail power_mw: 13.687 (at most 8)
+    SIGNOFF FAIL panel_power_eco_traffic (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+and the miss stands in ``signoff/pending``. The row was added while that run
+was going, and the run printed FAIL; no run of the variant has been made since
+with the row in place. The top's variant runs only its power and drop checks,
+so sign-off does not judge its goal; the figure is stated here. What limits the
+figure is the datapath's switching, which SRAM clock gating does not reach;
+lowering it would need changes to the datapath itself, which are not part of
+release 1.1. Both goals are met on the
+workload run for which they are stated (3.49 and 31.97 mW).
+
+The drop at full rate stays small: 0.19% in the panel and 0.98% at the top,
+1.17% together (``scripts/check_ir_total.py``, which also found the top's
+panels at 8 x 13.687 = 109.50 mW), against 1.0%, 2.0% and 3%.
+
+The same estimates apply as above: typical-only SRAM views, activity without
+cell delays.

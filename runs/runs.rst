@@ -283,6 +283,19 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (36 of 100 and 198 of 989 windows)
      - 23,462 and 11,861 placed
      - `make_signoff.rst`_
+   * - power-traffic
+     - ``f075ced`` build, configurations of ``c463dac``
+     - panel and top, release 1.1
+     - power over the workload run's steady traffic (31 vectors): panel
+       13.69 mW, SIGNOFF FAIL panel_power_eco_traffic on its 8.0 mW goal
+       (listed in signoff/pending), block 114.9 mW (power and ir only)
+     - +23.9 / n/a
+     - 0
+     - +7.6 / n/a
+     - 0
+     - 0 (36 of 100 windows)
+     - 23,462 placed
+     - `power.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst

@@ -93,3 +93,16 @@ panel_power_eco_ir,setup_slack_ns,0.023903
 panel_power_eco_ir,synth_cells,21585
 panel_power_eco_ir,timed_endpoints,17328
 panel_power_eco_ir,wire_length_um,115793
+panel_power_eco_traffic,bench_cycles_per_vector,64
+panel_power_eco_traffic,cell_area_um2,3727.36
+panel_power_eco_traffic,core_area_um2,9048
+panel_power_eco_traffic,die_area_um2,9463.59
+panel_power_eco_traffic,excepted_endpoints,0
+panel_power_eco_traffic,exceptions,2
+panel_power_eco_traffic,hold_slack_ns,0.007584
+panel_power_eco_traffic,period_ns,1
+panel_power_eco_traffic,power_mw,13.6869
+panel_power_eco_traffic,setup_slack_ns,0.023903
+panel_power_eco_traffic,synth_cells,21585
+panel_power_eco_traffic,timed_endpoints,17328
+panel_power_eco_traffic,wire_length_um,115793
