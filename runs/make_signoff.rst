@@ -353,3 +353,28 @@ The console output of both release runs is in ``release_1.1/``, and
 1.1 from this build, written by ``md5sum`` in the build folder. Release 1.1 is
 commit ``c299aaa``: its sources, with the records of ``make-signoff-4`` and of
 this run committed after it.
+
+Further DRC draws and the release bar with a pending row (in the build of release-1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC reads a random sample of windows, and ``--seed`` draws others.
+In the same build, each run with its own ``--out`` and four cores, while other
+runs shared the machine (run ``drc-draws``, 14:50 to 17:15)::
+
+    signoff run signoff/panel_power_eco.toml --only drc --seed N -j 4      N = 2, 3, 4, 5, 6
+    signoff run signoff/expander_power_eco.toml --only drc --seed N -j 4   N = 2, 3
+
+Every draw passed with no violation (``PASS drc 3 of 3 items``): the panel's on
+36 of its 100 windows each, with 21,561 to 22,684 markers in the 13 rules that
+stock blocks break too, and the top's on 198 of its 989 windows each, with
+134,867 and 140,294 markers in 16 such rules. With the release run's draws,
+six of the panel and three of the top have passed. Sign-off does not say which
+windows a draw takes, so how many distinct windows they cover is not known.
+
+After ``signoff/pending`` gained its row for ``panel_power_eco_traffic``
+(``power.rst``, Power at full rate), ``signoff run signoff/panel_power_eco.toml
+--release`` ran again in this build (16:46 to 17:12) and passed as before::
+
+    SIGNOFF PASS panel_power_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+so a row of another configuration does not open the release bar of release 1.1.

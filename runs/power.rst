@@ -207,8 +207,15 @@ locked limits, so its sign-off fails the goal::
     SIGNOFF FAIL panel_power_eco_traffic (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 and the miss stands in ``signoff/pending``. The row was added while that run
-was going, and the run printed FAIL; no run of the variant has been made since
-with the row in place. The top's variant runs only its power and drop checks,
+was going. A second whole run of the variant in the same build, with the row in
+place (17:15 to 17:31), compared its figures with the recorded ones and ended
+open::
+
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN panel_power_eco_traffic (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The top's variant runs only its power and drop checks,
 so sign-off does not judge its goal; the figure is stated here. What limits the
 figure is the datapath's switching, which SRAM clock gating does not reach;
 lowering it would need changes to the datapath itself, which are not part of

@@ -287,8 +287,9 @@ estimate after placement. Records of the runs are beside this table, and
      - ``f075ced`` build, configurations of ``c463dac``
      - panel and top, release 1.1
      - power over the workload run's steady traffic (31 vectors): panel
-       13.69 mW, SIGNOFF FAIL panel_power_eco_traffic on its 8.0 mW goal
-       (listed in signoff/pending), block 114.9 mW (power and ir only)
+       13.69 mW, SIGNOFF FAIL panel_power_eco_traffic on its 8.0 mW goal,
+       then SIGNOFF OPEN with the miss listed in signoff/pending; block
+       114.9 mW (power and ir only)
      - +23.9 / n/a
      - 0
      - +7.6 / n/a
@@ -296,6 +297,19 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (36 of 100 windows)
      - 23,462 placed
      - `power.rst`_
+   * - drc-draws
+     - ``f075ced`` build
+     - panel and top, release 1.1
+     - sign-off DRC alone with seeds 2 to 6 (panel) and 2 and 3 (top): no
+       violation in any draw; panel_power_eco --release again with the
+       pending row in place: SIGNOFF PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (5 x 36 of 100 and 2 x 198 of 989 windows)
+     - 23,462 and 11,861 placed
+     - `make_signoff.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
