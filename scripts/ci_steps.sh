@@ -93,14 +93,17 @@ steps=(model latency four-state function-expander function-panel eco-source func
 if [ "$cores" -ge "$cores_needed" ]; then
     echo "$cores cores: ${#chains[@]} chains side by side on $cores_needed of them"
     for chain in "${chains[@]}"; do
-        { started=$SECONDS; "chain_$chain"; echo "chain $chain ended after $((SECONDS - started)) s"; } \
+        ( started=$SECONDS; "chain_$chain"; echo "chain $chain ended after $((SECONDS - started)) s" ) \
           >"$log_dir/chain_$chain.out" 2>&1 &
     done
     wait
 else
     echo "$cores cores, fewer than the $cores_needed of the chains side by side: one chain after another"
+    jobs_expander=$cores
+    jobs_panel=$cores
+    jobs_sources=$cores
     for chain in "${chains[@]}"; do
-        { started=$SECONDS; "chain_$chain"; echo "chain $chain ended after $((SECONDS - started)) s"; } \
+        ( started=$SECONDS; "chain_$chain"; echo "chain $chain ended after $((SECONDS - started)) s" ) \
           >"$log_dir/chain_$chain.out" 2>&1
     done
 fi
