@@ -437,3 +437,296 @@ Known limits
 * Figures marked as estimates in the design plan stand until the first layout
   replaces them.
 * The 17 scan chains are stitched after placement, without compression.
+
+Verification status
+-------------------
+
+Release 1.1 is the design handed off. Its figures come from run
+``make-signoff-4``, one uninterrupted ``make signoff`` from a clean checkout of
+``c299aaa`` (``runs/make_signoff.rst``), unless another run is named. The
+commits after it add records and documents, the full-rate power variants with
+their check (``runs/power.rst``) and the parallel CI, which change no layout.
+The release bars passed in run ``release-1.1``, a new build of a clean checkout
+of ``f075ced``: ``signoff run --release`` gave SIGNOFF PASS on
+``panel_power_eco`` and ``expander_power_eco``, 30 checks each, with every
+figure equal to ``make-signoff-4``'s and the locked files compared
+(``runs/release_1.1/``). The panel's passed again once the pending list had its
+row (run ``drc-draws``). The change is recorded in ``runs/power_eco.rst``.
+
+RTL freeze is declared at commit ``f7ddbee``. One change followed it, for a
+failing report: commit ``939434a`` starts the panels' assertions only after a
+full-length reset, and left the netlists and layouts the same. Both late
+changes are ECOs, patches applied to copies (``eco/`` for the rounding change,
+``eco/power/`` for the clock gating), so the frozen RTL and scripts still
+rebuild the frozen databases and release 1.0 still rebuilds unchanged. The
+outlines fixed at the freeze are the panel die of 97.362 x 97.200 um
+(9,463.6 um2, core 95.202 x 95.040 um) and the top die of 428.976 x 223.560 um
+(95,902 um2, 1.92:1), and both are locked as die-area goals.
+
+The figures of both releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Target
+     - Limit
+     - Release 1.1 (make-signoff-4)
+     - Release 1.0 (make-signoff-3)
+   * - Power at the workload run
+     - 8.0 mW a panel, 70.0 mW the block
+     - 3.49 mW a panel, 32.0 mW the block (estimates: typical-only SRAM views,
+       zero-delay activity)
+     - 16.78 mW, 138.4 mW (no goal)
+   * - Power at full rate, over the workload run's steady traffic
+     - the same goals (stated for the whole run)
+     - missed: 13.69 mW a panel, 114.9 mW the block (run ``power-traffic``,
+       ``runs/power.rst``), listed in ``signoff/pending``
+     - not measured
+   * - core_clk at SS, 0.63 V, 100 C
+     - 1.0 GHz
+     - sign-off: panel +23.9 ps setup, +7.6 ps hold; top +146.6 ps, +9.7 ps;
+       flat +17.8 ps setup (SS), +8.2 ps hold (FF)
+     - panel +23.9 / +9.4 ps, top +146.6 / +9.7 ps, flat +17.8 / +6.9 ps
+   * - reg_clk
+     - 200 MHz
+     - met (flat, both modes)
+     - met
+   * - Scan shift
+     - 100 MHz
+     - flat in ``shift``: setup +816.5 ps, hold +8.2 ps
+     - +816.5 / +6.9 ps
+   * - Throughput
+     - 64 cycles a vector
+     - 64 (``FIGURE cycles_per_vector``)
+     - 64
+   * - Output-bank read to block output
+     - 5 cycles
+     - 4 cycles for the first weight of a word, 5 for the second
+       (``make check-latency-power``)
+     - the same (``check-latency-eco``)
+   * - Insertion delay, flat
+     - 595 ps
+     - 423.8 ps at SS, 323.0 at TT, 269.4 at FF
+     - 423.7, 323.1, 268.5 ps
+   * - Skew, flat across both levels
+     - 100 ps
+     - 85.4 ps at SS, 61.5 at TT, 51.2 at FF
+     - 85.4, 61.7, 50.8 ps
+   * - SRAM clock pins against release 1.0
+     - within 5 ps at SS, TT and FF
+     - -4.6 to +2.2 ps over all 40 pins and corners (``make check-sram-clock``)
+     - (reference)
+   * - SLVT share
+     - 28% per level
+     - panel 10.0%, top 8.5% (final netlists)
+     - the same
+   * - Static IR drop
+     - 1.0% panel, 2.0% top, 3% together
+     - at the workload: panel 0.14%, top 0.26%, together 0.41%; with the
+       specification's SRAM estimates added: panel 0.29%, top
+       0.82%, together 1.11%
+     - 0.69%, 1.20%, 1.89%
+   * - Cells
+     - about 26,000 a panel, 14,000 top
+     - 23,462 a panel placed, top 11,861 placed, 199,557 over both levels
+       against about 222,000 (``doc/plan.rst``, Measured sizes)
+     - 23,452 a panel, 11,861 top
+   * - ECO changed area
+     - under 2% of the panel
+     - 10 cells, 1.66 um2: 0.04% (``make check-power-area``)
+     - 26.21 um2, 0.71%
+
+What is closed: the specification with the rounding rule and the SRAM clock
+gating, the reference model and the self-checking bench (nine runs on the frozen
+design, ten on the ECO designs, 64 cycles a vector), coverage of 99.1% of lines
+and 97.2% of branches at the top of release 1.1, mutants (48 of 50 caught at the
+top and 48 of 50 at the panel on the gated RTL, 47 of 50 in each draw of release
+1.0, ``runs/mutants.rst``), the RTL of both
+levels with LANES = 5, constraints for both modes, scan in both levels with a
+shift simulation through every chain, both levels through routing, GDS and
+whole sign-off, the top's own clock trunk, the top's power grid, the rounding
+ECO and the SRAM clock-gating ECO with their own sign-off, the drop on the
+basis of the specification's SRAM estimates, the hand-off views, the project's
+flat timing, clock, SRAM clock, latency, four-state, floorplan, Vt, summed IR
+and ECO area checks, and release 1.0.
+
+What is open: one row of ``signoff/pending``. At full rate, over the steady
+traffic of the workload run (31 vectors, one in 64 cycles), a panel draws
+13.69 mW against the goal of 8.0 mW and the block 114.9 mW against 70.0 mW (run
+``power-traffic``, ``runs/power.rst``). The SRAMs draw 3.19 mW of a panel's
+figure, as planned; the rest is the datapath, which switches in every cycle at
+full rate and which the SRAM clock gating does not reach (the five MAC lanes
+alone draw 6.8 mW). The goals are stated for the whole workload run, and are
+met there; the full-rate miss is listed against ``panel_power_eco_traffic``,
+the variant that measures it, and lowering it would need a change to the
+datapath. With the row in place the panel variant's sign-off ends SIGNOFF
+OPEN (29 passed, goals open); the top's variant runs only power and drop, so
+its figure is not judged by sign-off. The drop at full rate is 0.19% panel, 0.98%
+top, 1.17% together.
+
+What was not checked in full, or is weak:
+
+* Equivalence of the panel is not a full proof register by register. For each
+  panel configuration (``panel``, ``panel_eco``, ``panel_power_eco``) sign-off's
+  ``rtl`` check notes that 501 of its 12,785 compare points (12,790 with the
+  gates), ``u_calibrate.k_i_high[10]`` and others in the calibration multiplier,
+  rest on 20,000 random cycles. Nothing proves those points one by one. The
+  project's own equivalence run (``make equiv-panel``, and its copies in
+  ``build/eco/panel/equiv`` and ``build/power/panel/equiv``, all in run
+  ``make-signoff-4``) proves each synthesized netlist equal to its RTL at the
+  panel's outputs and SRAM pins, with ``scan_en`` held at 0 and the registers
+  left unpaired, and sign-off's ``equiv`` check proves each final netlist equal
+  to its synthesized one, so what those registers feed is proved at the pins.
+* The power figures are estimates: the SRAMs have typical-only views and the
+  activity comes from a zero-delay simulation of the workload run. The whole
+  run's 3.49 mW a panel is mostly register setup, with the datapath idle; the
+  plan's 6.0 mW counted the SRAMs at full rate but the rest at that average,
+  which the full-rate figure above shows to be far too low.
+* The testbench, locked as released, samples ``reg_ack`` in the same time step
+  as the register that drives it, a race: in Verilator each register access of
+  a run's setup ends one ``reg_clk`` cycle sooner than in the project's
+  simulator (2,695 ns over the workload run's setup). The design's own timing
+  of each access is the same in both, and no check depends on it, but the
+  panel's and the top's sign-off runs place the same traffic at different
+  times (``make check-traffic-window`` holds both windows).
+* The sign-off's DRC reads a sample of the windows of each die: 36 of the
+  panel's 100 and 198 of the top's 989 a run. For release 1.1, six draws of the
+  panel and three of the top found no violation (runs ``release-1.1`` and
+  ``drc-draws``), but which windows the draws share is not known, so no
+  figure of coverage can be given.
+* The top ECO configurations have no ``[frozen]`` table: the top needed no
+  repair after either ECO, its DEF is byte-identical to the closed top's, and
+  sign-off refuses to compare a layout with an identical start.
+  ``make check-eco-top-frozen`` and ``check-power-top-frozen`` hold outline,
+  pins, pin order and panel placement in its place.
+* The mutant survivors of each draw (three in each of release 1.0, two in each
+  of release 1.1) were argued, not proved, equivalent.
+* Both levels are below the planned cell counts, for the reasons that
+  ``doc/plan.rst`` gives under Measured sizes.
+* The frozen testbench passes a run whose data folder is missing without
+  checking anything; the ECO's copy fails such a run, and the frozen bench is
+  left as it signed off.
+
+Building and checking
+---------------------
+
+The flow needs the installed ASAP7 kit (``$FLOW_HOME/platforms/asap7``), the
+synthesis, layout, simulation and equivalence tools listed in
+``tools/README.rst`` with their versions, OpenROAD, Verilator, Icarus Verilog,
+Python 3 and the ``signoff`` command, which is the project's sign-off. Make
+``build/`` a link to a roomy folder if you like. Every result is rebuilt from
+the committed files, and stages rerun only when the content of their inputs
+changes.
+
+============================  ====================================================
+Folder                        Contents
+============================  ====================================================
+``rtl/``                      SystemVerilog, one module per file (``files.f``)
+``tb/``, ``tests/cases/``     the testbench and its generated data
+``tests/latency/``, others    the project's own self-checking benches
+``model/``                    bit-exact reference model, its tests, data generator
+``constraints/``              SDC by level and mode (``func``, ``shift``)
+``flow/``                     layout scripts by level and stage
+``scripts/``                  own checks: floorplan, scan, flat timing and clock
+``signoff/``                  sign-off configuration, locked limits, pending list
+``eco/``                      the late changes as patches to copies
+                              (``eco/power/``: SRAM clock gating)
+``mk/``                       make rules of the ECOs and the hand-off views
+``runs/``                     table of runs and their records
+``tools/``                    everything tied to the tools in use (its ``README.rst``)
+============================  ====================================================
+
+``make ci`` is the test command, and ``.ci/run`` installs what it needs and
+calls it. Its 20 steps run in four chains side by side
+(``scripts/ci_steps.sh``), each on cores of its own, so that no chain starves
+another's proofs or simulations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Chain
+     - Cores
+     - Steps, in order
+   * - ``function_expander``
+     - 5
+     - the bench with mutants and coverage at the top (``signoff run --only
+       lock,design,bench,mutants,coverage``)
+   * - ``function_panel``
+     - 4
+     - the same at the panel
+   * - ``sources``
+     - 2
+     - the model's unit tests, the latency and four-state checks, the ECO
+       copy and its bench (``--only lock,design,bench`` on
+       ``signoff/panel_eco.toml``), the power copy and its bench
+       (``signoff/panel_power_eco.toml``), the latency check of the gated
+       copy, the SRAM clock comparison on its cases in
+       ``tests/cases/sram_clock`` (one of which must fail), and the traffic
+       window of the power variants with its bad cases in
+       ``tests/cases/traffic_window`` (``make check-traffic-window``)
+   * - ``layout``
+     - 4
+     - synthesis and placement of the panel, the floorplan check,
+       equivalence of the placed panel netlist with the RTL, ``signoff run
+       --early`` on the placed panel, the panel's views, synthesis of the top
+       and ``signoff run --early`` on it
+
+The mutant runs prove many mutants at once, and a proof still open after about
+a minute leaves a survivor, so the cores are pinned and never oversubscribed. On
+a machine with fewer than 15 cores the chains run one after another, and each
+sign-off and simulation step then has every core. No two chains share a build or sign-off folder, which is why the
+early runs write to ``build/signoff/panel_early`` and
+``build/signoff/expander_early``. Each step's log is in ``build/ci``. A step
+that fails, or leaves no result, is counted as failed, and the run ends with a
+line ``N passed, N failed``.
+
+``make signoff`` builds both levels from a clean checkout to GDS, makes the
+rounding ECO and then the SRAM clock-gating ECO on both (``make eco-panel
+eco-expander power-panel power-expander``), and runs the whole sign-off of
+``panel_power_eco``, its drop variant ``panel_power_eco_ir`` and
+``expander_power_eco``, the power and drop checks of ``expander_power_eco_ir``,
+and the project's own checks of release 1.1 (release 1.0's DEFs rebuilt
+unchanged, ECO area, top frozen, SRAM clock pins, flat timing, flat clock, scan
+shift, Vt share, summed IR drop on both bases, latency, four-state). It then
+writes the hand-off folder ``build/handoff`` from the release 1.1 databases
+(``make handoff``: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per
+mode, the panel's budgets and the flat timing reports, listed under Hand-off
+views above), and last runs the whole sign-off and own checks of
+release 1.0 and of the frozen design, as before. ``make release`` then runs the
+release bars on the two configurations of release 1.1.
+
+For release 1.0, ``make handoff HANDOFF_PANEL=build/eco/panel
+HANDOFF_TOP=build/eco/expander`` writes its hand-off folder.
+
+Other targets: ``make synth-panel``, ``place-panel``, ``clock-panel``,
+``route-panel``, ``final-panel``, ``abstract-panel``, and the same stages of the
+top (``...-expander``), ``check-floorplan-panel``, ``check-floorplan-expander``,
+``check-flat-timing``, ``check-clock``, ``check-scan``, ``check-vt``,
+``check-latency``, ``check-four-state``, ``equiv-panel``,
+``equiv-placed-panel``; for the rounding ECO ``eco-source``, ``eco-panel``,
+``eco-expander``, ``check-eco-area``, ``check-eco-top-frozen`` and the
+``...-eco`` variants of the flat, clock, scan, Vt, IR, latency and four-state
+checks; for the clock-gating ECO ``power-source``, ``power-panel``,
+``power-expander``, ``check-power-area``, ``check-power-top-frozen``,
+``check-sram-clock``, ``check-release-1.0``, the ``...-power`` variants of
+the same checks, ``check-traffic-window`` and ``power-traffic`` (the full-rate
+power variants, after ``make signoff``); then ``handoff``, ``release`` and the routed pictures
+``picture-routed-panel`` and ``picture-routed-expander`` (of release 1.0, whose
+layout differs from 1.1 by the ten cells of the gating).
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+``doc/images/expander_placed.png`` shows the placed top level (run ``column-captures``), with the
+spine's units coloured. ``doc/images/panel_placed.png`` shows a placed panel.
+Both are made by ``make picture-expander picture-panel``
+(``scripts/layout_picture.tcl``) and copied into ``doc/images``. The routed
+layouts of release 1.0, with every metal and the supply straps, are in
+``doc/images/expander_routed.png`` (the top, each panel drawn by its abstract
+under the M6 to M9 grid) and ``doc/images/panel_routed.png``, from run
+``make-signoff-3`` (``make picture-routed-expander picture-routed-panel``,
+``scripts/routed_picture.tcl``). Release 1.1 keeps the top's final DEF and the
+panel's abstract byte for byte, so the top picture is also that of release
+1.1, and its panel differs only by the ten cells of the gating.
