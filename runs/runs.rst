@@ -310,6 +310,42 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (5 x 36 of 100 and 2 x 198 of 989 windows)
      - 23,462 and 11,861 placed
      - `make_signoff.rst`_
+   * - ci-serial
+     - ``f0de822``
+     - both levels, CI
+     - ``.ci/run`` from a clean clone, 20 steps one after another: 20
+       passed, 0 failed in 19 min 3 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
+   * - ci-chains
+     - ``17f4a39``
+     - both levels, CI
+     - the same steps in four chains side by side on 15 cores: 20 passed,
+       0 failed in 10 min 20 s, the same mutant survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
+   * - ci-chains-2
+     - ``51edb48``
+     - both levels, CI
+     - the same with the fallback for fewer cores: 20 passed, 0 failed in
+       11 min 21 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
@@ -323,3 +359,4 @@ estimate after placement. Records of the runs are beside this table, and
 .. _mutants.rst: mutants.rst
 .. _power_eco.rst: power_eco.rst
 .. _power.rst: power.rst
+.. _ci.rst: ci.rst
