@@ -73,7 +73,9 @@ changes only what the script does on a machine with fewer than 15 cores. Both
 ended ``20 passed, 0 failed``, in 10 min 20 s and 11 min 21 s. The second
 was a minute slower with the same steps on the same cores, most of it in the
 layout chain (the panel's views took 140 s against 74 s), so a rehearsal varies
-by about 10%. Each chain is slower than its steps were alone,
+by about 10%. A last rehearsal at ``b398ea8``, which adds only documents and
+records, ended ``20 passed, 0 failed`` in 11 min 34 s, with the chains at 622,
+694, 322 and 502 s (run ci-chains-3). Each chain is slower than its steps were alone,
 because it has fewer cores: the panel's function run took 617 s in its mutant
 stage against 284 s with every core, and its bench 124 s against 49 s. The
 same mutants survived in every run (17, 19 and 29 at the top, 8, 106 and 109

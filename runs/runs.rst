@@ -346,6 +346,18 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `ci.rst`_
+   * - ci-chains-3
+     - ``b398ea8``
+     - both levels, CI
+     - the same script with the shortened README: 20 passed, 0 failed in
+       11 min 34 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
