@@ -141,25 +141,70 @@ module expander_tb;
     $error("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
   endtask
 
-  // Clocks, started once the plusargs are read
-  task automatic run_clocks();
-    core_clk = 1'b0;
-    reg_clk  = 1'b0;
-    fork
-      forever #(period_ns / 2.0) core_clk = ~core_clk;
-      begin
-        #(reg_phase_ns);
-        forever #2.5 reg_clk = ~reg_clk;
-      end
-    join_none
-  endtask
-
   longint core_cycle;
   realtime core_edge_time;
   realtime reg_edge_time;
 
-  always @(posedge core_clk) core_edge_time = $realtime;
-  always @(posedge reg_clk) reg_edge_time = $realtime;
+  // Clocks, started once the plusargs are read
+  // Each rising edge is stamped by the process that makes it, before any process
+  // that the edge wakes can run.
+  task automatic run_clocks();
+    core_clk = 1'b0;
+    reg_clk  = 1'b0;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = ~core_clk;
+        if (core_clk) core_edge_time = $realtime;
+      end
+      begin
+        #(reg_phase_ns);
+        forever begin
+          #2.5;
+          reg_clk = ~reg_clk;
+          if (reg_clk) reg_edge_time = $realtime;
+        end
+      end
+    join_none
+  endtask
+
+  // Sampling and driving away from the active edge
+  // A process woken by a clock edge may run before or after the flops that the same
+  // edge updates, and simulators order them differently. The bench therefore reads
+  // the design's outputs as they were at the falling edge before, and drives its
+  // inputs at the falling edge, so that every simulator sees the same cycles.
+  logic seen_in_ready;
+  logic [1:0] seen_valid;
+  logic [31:0] seen_data[2];
+  logic seen_ack;
+  logic [31:0] seen_rdata;
+
+  logic next_in_valid;
+  logic [63:0] next_in_data;
+  logic [1:0] next_ready;
+  logic next_req;
+  logic next_write;
+  logic [15:0] next_addr;
+  logic [31:0] next_wdata;
+
+  always @(negedge core_clk) begin
+    seen_in_ready = weight_in_ready;
+    seen_valid = out_valid;
+    seen_data[0] = out_data[0];
+    seen_data[1] = out_data[1];
+    weight_in_valid = next_in_valid;
+    weight_in_data = next_in_data;
+    out_ready = next_ready;
+  end
+
+  always @(negedge reg_clk) begin
+    seen_ack = reg_ack;
+    seen_rdata = reg_rdata;
+    reg_req = next_req;
+    reg_write = next_write;
+    reg_addr = next_addr;
+    reg_wdata = next_wdata;
+  end
 
   // Outputs change only on their own clock
   always @(weight_in_ready or weight_out0_valid or weight_out0_data or weight_out1_valid or weight_out1_data) begin
@@ -363,13 +408,13 @@ module expander_tb;
     core_cycle <= core_cycle + 1;
 
     if (checking) begin
-      if ($isunknown(weight_in_ready)) fail("weight_in_ready is unknown");
-      transfer = weight_in_valid && weight_in_ready;
+      if ($isunknown(seen_in_ready)) fail("weight_in_ready is unknown");
+      transfer = weight_in_valid && seen_in_ready;
 
       // input side of a core reset
       if (core_reset_tracking) begin
         edges_since_fall++;
-        if (weight_in_ready) begin
+        if (seen_in_ready) begin
           if (edges_since_fall >= 4) begin
             if (ready_low_run == 0) fail("weight_in_ready did not fall within 3 cycles of core_rst_n falling");
             core_reset_end();
@@ -398,23 +443,23 @@ module expander_tb;
         end
         drive_pointer++;
       end
-      input_blocked_run = (weight_in_valid && !weight_in_ready) ? input_blocked_run + 1 : 0;
+      input_blocked_run = (weight_in_valid && !seen_in_ready) ? input_blocked_run + 1 : 0;
 
       // outputs
       for (int o = 0; o < 2; o++) begin
-        if ($isunknown(out_valid[o])) fail($sformatf("weight_out%0d_valid is unknown", o));
-        if (output_reset_state[o] == 1 && !out_valid[o]) begin
+        if ($isunknown(seen_valid[o])) fail($sformatf("weight_out%0d_valid is unknown", o));
+        if (output_reset_state[o] == 1 && !seen_valid[o]) begin
           flush_output(o);
           output_reset_state[o] = 2;
         end
-        if (hold_pending[o] && !core_reset_tracking && (!out_valid[o] || out_data[o] !== hold_data[o]))
+        if (hold_pending[o] && !core_reset_tracking && (!seen_valid[o] || seen_data[o] !== hold_data[o]))
           fail($sformatf("weight_out%0d changed while waiting for ready", o));
-        hold_pending[o] = out_valid[o] && !out_ready[o];
-        hold_data[o] = out_data[o];
-        if (out_valid[o]) begin
+        hold_pending[o] = seen_valid[o] && !out_ready[o];
+        hold_data[o] = seen_data[o];
+        if (seen_valid[o]) begin
           if (queue_length(o) == 0)
             fail($sformatf("weight_out%0d_valid is high with no vector expected", o));
-          else if (out_ready[o]) check_word(o, out_data[o]);
+          else if (out_ready[o]) check_word(o, seen_data[o]);
         end
       end
 
@@ -446,16 +491,16 @@ module expander_tb;
     flood_offered <= 1'b0;
     if (drive_pointer < drive_end && (drive_gap_percent == 0 || random_below(100, StreamInput) >= drive_gap_percent) &&
         (vector_open || outstanding() < max_outstanding)) begin
-      weight_in_valid <= 1'b1;
-      weight_in_data  <= input_words[drive_pointer];
+      next_in_valid = 1'b1;
+      next_in_data  = input_words[drive_pointer];
     end else if (flood_count > 0 && drive_pointer >= drive_end) begin
-      weight_in_valid <= 1'b1;
-      weight_in_data  <= {random_next(StreamInput) % 2 == 0 ? 2'b00 : 2'b11, 30'(random_next(StreamInput)),
-                          random_next(StreamInput)};
-      flood_offered   <= 1'b1;
+      next_in_valid = 1'b1;
+      next_in_data  = {random_next(StreamInput) % 2 == 0 ? 2'b00 : 2'b11, 30'(random_next(StreamInput)),
+                       random_next(StreamInput)};
+      flood_offered <= 1'b1;
     end else begin
-      weight_in_valid <= 1'b0;
-      weight_in_data  <= {random_next(StreamInput), random_next(StreamInput)};
+      next_in_valid = 1'b0;
+      next_in_data  = {random_next(StreamInput), random_next(StreamInput)};
     end
   end
 
@@ -466,9 +511,9 @@ module expander_tb;
   always @(posedge core_clk) begin
     for (int o = 0; o < 2; o++) begin
       case (ready_mode[o])
-        0: out_ready[o] <= 1'b0;
-        1: out_ready[o] <= 1'b1;
-        default: out_ready[o] <= random_below(100, StreamReady) < ready_percent[o];
+        0: next_ready[o] = 1'b0;
+        1: next_ready[o] = 1'b1;
+        default: next_ready[o] = random_below(100, StreamReady) < ready_percent[o];
       endcase
     end
   end
@@ -502,17 +547,17 @@ module expander_tb;
 
   always @(posedge reg_clk) begin
     if (checking) begin
-      if ($isunknown(reg_ack)) fail("reg_ack is unknown");
+      if ($isunknown(seen_ack)) fail("reg_ack is unknown");
       if (reg_reset_tracking) begin
         reg_edges_since_fall++;
-        if (reg_edges_since_fall >= 4 && reg_ack) fail("reg_ack high more than 3 reg_clk cycles into a register reset");
+        if (reg_edges_since_fall >= 4 && seen_ack) fail("reg_ack high more than 3 reg_clk cycles into a register reset");
         if (reg_rst_n && reg_req) reg_reset_tracking = 1'b0;
       end else begin
-        if (ack_sampled && !reg_ack && req_sampled) fail("reg_ack fell while reg_req was high");
-        if (!ack_sampled && reg_ack && !req_sampled) fail("reg_ack rose without reg_req");
+        if (ack_sampled && !seen_ack && req_sampled) fail("reg_ack fell while reg_req was high");
+        if (!ack_sampled && seen_ack && !req_sampled) fail("reg_ack rose without reg_req");
       end
     end
-    ack_sampled = reg_ack;
+    ack_sampled = seen_ack;
     req_sampled = reg_req;
   end
 
@@ -530,7 +575,7 @@ module expander_tb;
     int waited;
     @(posedge reg_clk);
     waited = 0;
-    while (reg_ack !== 1'b0) begin
+    while (seen_ack !== 1'b0) begin
       @(posedge reg_clk);
       waited++;
       if (waited > RegTimeout) begin
@@ -538,10 +583,10 @@ module expander_tb;
         return;
       end
     end
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    reg_req   <= 1'b1;
+    next_write = write;
+    next_addr  = address;
+    next_wdata = data;
+    next_req   = 1'b1;
     access_begin();
     waited = 0;
     do begin
@@ -551,13 +596,13 @@ module expander_tb;
         fail($sformatf("no reg_ack for the access to %04h", address));
         return;
       end
-    end while (reg_ack !== 1'b1);
+    end while (seen_ack !== 1'b1);
     access_active = 1'b0;
-    read_data = reg_rdata;
-    reg_req   <= 1'b0;
-    reg_write <= random_next() % 2 == 0;
-    reg_addr  <= 16'(random_next());
-    reg_wdata <= random_next();
+    read_data = seen_rdata;
+    next_req   = 1'b0;
+    next_write = random_next() % 2 == 0;
+    next_addr  = 16'(random_next());
+    next_wdata = random_next();
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -566,7 +611,7 @@ module expander_tb;
         fail("reg_ack did not fall after reg_req fell");
         return;
       end
-    end while (reg_ack !== 1'b0);
+    end while (seen_ack !== 1'b0);
   endtask
 
   task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
@@ -717,7 +762,7 @@ module expander_tb;
   task automatic wait_ready(input int timeout);
     int waited;
     waited = 0;
-    while (weight_in_ready !== 1'b1 || core_reset_tracking) begin
+    while (seen_in_ready !== 1'b1 || core_reset_tracking) begin
       @(posedge core_clk);
       waited++;
       if (waited > timeout) begin
@@ -754,6 +799,12 @@ module expander_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
+    next_in_valid = 1'b0;
+    next_in_data = '0;
+    next_req = 1'b0;
+    next_write = 1'b0;
+    next_addr = '0;
+    next_wdata = '0;
     scan_en = 1'b0;
     scan_in = '0;
     core_rst_n = 1'b0;
@@ -1131,16 +1182,16 @@ module expander_tb;
     write_entry(1, 16 * 8 + 13, value_a, 32'h0);
     write_entry(4, 16 * 11 + 13, value_b, 32'h0);
     @(posedge reg_clk);
-    reg_write <= 1'b0;
-    reg_addr  <= lo_address(1, 16 * 8 + 13);
-    reg_req   <= 1'b1;
+    next_write = 1'b0;
+    next_addr  = lo_address(1, 16 * 8 + 13);
+    next_req   = 1'b1;
     waited = 0;
     do begin
       @(posedge reg_clk);
       waited++;
       if (waited > RegTimeout) fail("no reg_ack for the read before the core reset");
-    end while (reg_ack !== 1'b1 && waited <= RegTimeout);
-    data_a = reg_rdata;
+    end while (seen_ack !== 1'b1 && waited <= RegTimeout);
+    data_a = seen_rdata;
     if ((data_a & LoMask) !== value_a) fail($sformatf("read A returned %08h, expected %06h", data_a, value_a));
     reset_segment = 4;
     #(1.7);
@@ -1153,15 +1204,15 @@ module expander_tb;
     join_none
     repeat (10) begin
       @(posedge reg_clk);
-      if (reg_ack !== 1'b1 || reg_rdata !== data_a) fail("reg_ack or reg_rdata changed in a core reset before reg_req fell");
+      if (seen_ack !== 1'b1 || seen_rdata !== data_a) fail("reg_ack or reg_rdata changed in a core reset before reg_req fell");
     end
-    reg_req <= 1'b0;
+    next_req = 1'b0;
     waited = 0;
     do begin
       @(posedge reg_clk);
       waited++;
       if (waited > RegTimeout) fail("reg_ack did not fall after reg_req fell");
-    end while (reg_ack !== 1'b0 && waited <= RegTimeout);
+    end while (seen_ack !== 1'b0 && waited <= RegTimeout);
     request_in_reset = !core_rst_n;
     reg_read_word(lo_address(4, 16 * 11 + 13), data);
     if ((data & LoMask) !== value_b)
@@ -1197,16 +1248,16 @@ module expander_tb;
                                   input int cycles, input bit after_ack);
     int waited;
     @(posedge reg_clk);
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    reg_req   <= 1'b1;
+    next_write = write;
+    next_addr  = address;
+    next_wdata = data;
+    next_req   = 1'b1;
     if (after_ack) begin
       waited = 0;
       do begin
         @(posedge reg_clk);
         waited++;
-      end while (reg_ack !== 1'b1 && waited <= RegTimeout);
+      end while (seen_ack !== 1'b1 && waited <= RegTimeout);
       if (waited > RegTimeout) fail("no reg_ack before the register reset");
     end else begin
       repeat (cycles) @(posedge reg_clk);
@@ -1214,7 +1265,7 @@ module expander_tb;
     #(1.1);
     reg_rst_n = 1'b0;
     @(posedge reg_clk);
-    reg_req <= 1'b0;
+    next_req = 1'b0;
     @(posedge reg_clk);
     #(2.2);
     reg_rst_n = 1'b1;
@@ -1325,6 +1376,54 @@ module expander_tb;
     wait_drained();
   endtask
 
+  // Case data
+  // $readmemh only warns about a missing or short file, and a run on empty data
+  // can pass, so every file is counted against the sizes in sizes.hex first.
+  function automatic int data_words(input string path);
+    int handle;
+    int words;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) return -1;
+    words = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 0 && line.substr(0, 1) != "//" && line[0] != " " && line[0] != "\n") words++;
+    end
+    $fclose(handle);
+    return words;
+  endfunction
+
+  task automatic check_data_file(input string folder, input string name, input int expected);
+    int words;
+    words = data_words({folder, name});
+    if (words < 0) fail({"missing data file ", folder, name});
+    else if (words != expected)
+      fail($sformatf("data file %s%s holds %0d words, expected %0d", folder, name, words, expected));
+  endtask
+
+  task automatic read_case(input string folder);
+    check_data_file(folder, "sizes.hex", 7);
+    if (errors > 0) return;
+    $readmemh({folder, "sizes.hex"}, sizes);
+    check_data_file(folder, "input.hex", int'(sizes[0]));
+    check_data_file(folder, "tag.hex", int'(sizes[0]));
+    check_data_file(folder, "segment.hex", 3 * int'(sizes[1]));
+    check_data_file(folder, "setup.hex", int'(sizes[4]));
+    check_data_file(folder, "writes.hex", int'(sizes[5]));
+    check_data_file(folder, "index.hex", 8 * int'(sizes[2]) * int'(sizes[3]));
+    check_data_file(folder, "group.hex", 16 * int'(sizes[6]));
+    if (errors > 0) return;
+    $readmemh({folder, "input.hex"}, input_words);
+    $readmemh({folder, "tag.hex"}, input_tags);
+    $readmemh({folder, "segment.hex"}, segments);
+    $readmemh({folder, "setup.hex"}, setup_writes);
+    $readmemh({folder, "writes.hex"}, traffic_writes);
+    $readmemh({folder, "index.hex"}, group_index);
+    $readmemh({folder, "group.hex"}, group_words);
+    vector_count = int'(sizes[2]);
+    config_count = int'(sizes[3]);
+  endtask
+
   initial begin
     logic [31:0] unused;
     string folder;
@@ -1351,6 +1450,7 @@ module expander_tb;
       ready_mode[o] = 1;
       ready_percent[o] = 100;
       out_ready[o] = 1'b0;
+      next_ready[o] = 1'b0;
     end
     hold_pending = '0;
     vectors_pushed = 0;
@@ -1380,16 +1480,11 @@ module expander_tb;
     req_sampled = 1'b0;
 
     folder = {"tests/cases/", test_name, "/"};
-    $readmemh({folder, "sizes.hex"}, sizes);
-    $readmemh({folder, "input.hex"}, input_words);
-    $readmemh({folder, "tag.hex"}, input_tags);
-    $readmemh({folder, "segment.hex"}, segments);
-    $readmemh({folder, "setup.hex"}, setup_writes);
-    $readmemh({folder, "writes.hex"}, traffic_writes);
-    $readmemh({folder, "index.hex"}, group_index);
-    $readmemh({folder, "group.hex"}, group_words);
-    vector_count = int'(sizes[2]);
-    config_count = int'(sizes[3]);
+    read_case(folder);
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
 
     // about twice the length of each run
     case (test_name)
