@@ -136,6 +136,23 @@ picture-panel picture-expander: picture-%: $(BUILD)/%/place.stamp
 check-latency: $(CHECK_DIR)/latency.pass
 check-four-state: $(CHECK_DIR)/four_state.pass
 
+# Register accesses of the workload run, which must fall in the same reg_clk cycles in
+# the simulator and in Verilator, which sign-off uses
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique -j $(THREADS)
+REG_ACCESS_DIR = $(CHECK_DIR)/reg_access
+
+.PHONY: check-reg-access
+check-reg-access: $(SIM_CELLS)
+	rm -rf $(REG_ACCESS_DIR) && mkdir -p $(REG_ACCESS_DIR)
+	{ cat $(RTL_FILES); echo tb/expander_tb.sv; echo tests/reg_access/reg_access_tb.sv; } > $(REG_ACCESS_DIR)/files.f
+	$(call simulate,reg_access_tb,$(REG_ACCESS_DIR)/files.f,+test=workload,$(REG_ACCESS_DIR)/simulator.log) > /dev/null
+	$(BENCH_VERILATOR) --top-module reg_access_tb --Mdir $(REG_ACCESS_DIR)/obj -o reg_access_tb \
+	  -f $(REG_ACCESS_DIR)/files.f $(SIM_CELLS) > $(REG_ACCESS_DIR)/verilator_build.log 2>&1 || \
+	  { tail -n 20 $(REG_ACCESS_DIR)/verilator_build.log; exit 1; }
+	$(REG_ACCESS_DIR)/obj/reg_access_tb +verilator+seed+1 +test=workload > $(REG_ACCESS_DIR)/verilator.log 2>&1
+	python3 scripts/access_cycles.py $(REG_ACCESS_DIR)/simulator.log $(REG_ACCESS_DIR)/verilator.log
+
 # Scan shift through every chain of the final netlists, and the Vt share
 .PHONY: check-scan check-vt check-ir-total signoff
 check-scan: $(BUILD)/panel/final.stamp $(BUILD)/expander/route.stamp
@@ -157,14 +174,17 @@ check-ir-total:
 # ECO on both, the whole sign-off of each configuration, then the project's own checks.
 # Release 1.1, the design handed off, goes first, and release 1.0 follows, because it
 # must still rebuild unchanged and pass. Each panel goes before its top, because the
-# top's run needs its verdict. The panel's drop variant runs whole, because the top's
-# variant takes the panel's power only from a whole run, and the top's variant runs only
-# its power and drop checks.
+# top's run needs its verdict. The panel's drop and traffic variants run whole, because
+# the top's variants take the panel's power only from a whole run, and the top's variants
+# run only their power and drop checks.
 signoff: final-panel abstract-panel final-expander eco-panel eco-expander power-panel power-expander
 	signoff run signoff/panel_power_eco.toml --record
 	signoff run signoff/panel_power_eco_ir.toml --record
 	signoff run signoff/expander_power_eco.toml --record
 	signoff run signoff/expander_power_eco_ir.toml --only power,ir --out $(BUILD)/signoff/expander_power_eco_ir
+	$(MAKE) check-traffic-window check-reg-access
+	signoff run signoff/panel_power_eco_traffic.toml --record
+	signoff run signoff/expander_power_eco_traffic.toml --only power,ir --out $(BUILD)/signoff/expander_power_eco_traffic
 	$(MAKE) check-release-1.0 check-power-area check-power-top-frozen check-sram-clock check-flat-timing-power \
 	  check-clock-power check-scan-power check-vt-power check-ir-total-power check-latency-power check-four-state-power
 	$(MAKE) handoff

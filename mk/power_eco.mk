@@ -132,17 +132,11 @@ check-latency-power: $(POWER_BUILD)/latency.f
 	$(MAKE) check-latency LATENCY_FILES=$< CHECK_DIR=$(CHECK_DIR)/power
 
 # Steady traffic of the workload run, over which the traffic variants take power
-# The wrapper runs the gated copy's bench on the workload run and prints the window. The
-# bench samples reg_ack in the same time step as the register that drives it, so each
-# register access of the setup takes one reg_clk cycle less in Verilator, which times
-# the RTL around a hardened panel in sign-off's panel run, than in the simulator, which
-# agrees with the top's netlist in sign-off's top run. The panel's variant therefore
-# names the window of a Verilator run and the top's that of the simulator.
-# power-traffic then runs the panel's variant whole, and the top's power and drop
-# checks, over those windows.
+# The wrapper runs the gated copy's bench on the workload run in the simulator and in
+# Verilator, which sign-off uses, and prints the window. Both variants must name it, and
+# both simulators must give the same one. power-traffic then runs the panel's variant
+# whole, and the top's power and drop checks, over that window.
 TRAFFIC_DIR = $(CHECK_DIR)/power/traffic_window
-TRAFFIC_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique -j $(THREADS)
 
 $(POWER_BUILD)/traffic_window.f: $(POWER_BUILD)/source.stamp
 	{ cat $(POWER_BUILD)/files.f; echo $(POWER_SOURCE)/tb/expander_tb.sv; \
@@ -152,7 +146,7 @@ $(POWER_BUILD)/traffic_window.f: $(POWER_BUILD)/source.stamp
 check-traffic-window: $(POWER_BUILD)/traffic_window.f $(SIM_CELLS)
 	rm -rf $(TRAFFIC_DIR) && mkdir -p $(TRAFFIC_DIR)
 	$(call simulate,traffic_window_tb,$<,+test=workload,$(TRAFFIC_DIR)/simulator.log) > /dev/null
-	$(TRAFFIC_VERILATOR) --top-module traffic_window_tb --Mdir $(TRAFFIC_DIR)/obj -o traffic_window_tb \
+	$(BENCH_VERILATOR) --top-module traffic_window_tb --Mdir $(TRAFFIC_DIR)/obj -o traffic_window_tb \
 	  -f $< $(SIM_CELLS) > $(TRAFFIC_DIR)/verilator_build.log 2>&1 || { tail -n 20 $(TRAFFIC_DIR)/verilator_build.log; exit 1; }
 	$(TRAFFIC_DIR)/obj/traffic_window_tb +verilator+seed+1 +test=workload > $(TRAFFIC_DIR)/verilator.log 2>&1
 	python3 scripts/traffic_window.py --window $(TRAFFIC_DIR)/simulator.log signoff/expander_power_eco_traffic.toml \

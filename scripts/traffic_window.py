@@ -5,10 +5,11 @@ tests/traffic_window/traffic_window_tb.sv runs the expander bench's workload run
 prints one line 'TRAFFIC WINDOW FROM TO' with the times in ns of the first word of
 vector 8 and of the last vector on output 0, the span over which the bench measures
 its 64 cycles a vector. Each --window pairs such a log with a configuration that must
-take power over exactly that window ([power] from_ns and to_ns), and all windows must
-be equally long, since they are the same traffic. The check fails on a log without a
-passing bench, without exactly one window line, on a configuration whose window
-differs or is missing, or on windows of different lengths.
+take power over exactly that window ([power] from_ns and to_ns). The logs come from
+different simulators running the same bench, which samples and drives the design away
+from the clock edges, so all windows must be the same. The check fails on a log
+without a passing bench, without exactly one window line, on a configuration whose
+window differs or is missing, or on logs whose windows differ.
 """
 import argparse
 import re
@@ -49,11 +50,11 @@ def main():
                         help="log of traffic_window_tb on the workload run, and a configuration timed like it")
     args = parser.parse_args()
     wrong = 0
-    lengths = set()
+    windows = set()
     try:
         for log, config in args.window:
             start, end = read_window(log)
-            lengths.add(round(end - start, 3))
+            windows.add((round(start, 3), round(end, 3)))
             config_start, config_end = read_config_window(config)
             same = abs(config_start - start) <= TOLERANCE_NS and abs(config_end - end) <= TOLERANCE_NS
             print(f"{log}: traffic {start:.3f} to {end:.3f} ns ({end - start:.1f} ns); "
@@ -65,8 +66,9 @@ def main():
     if wrong:
         print(f"TRAFFIC WINDOW FAIL: {wrong} configuration(s) take power over another window")
         return 1
-    if len(lengths) != 1:
-        print(f"TRAFFIC WINDOW FAIL: the windows differ in length: {sorted(lengths)} ns")
+    if len(windows) != 1:
+        listed = ", ".join(f"{start:.3f} to {end:.3f}" for start, end in sorted(windows))
+        print(f"TRAFFIC WINDOW FAIL: the simulators give different windows: {listed} ns")
         return 1
     print("TRAFFIC WINDOW PASS")
     return 0

@@ -2,11 +2,9 @@
 # steady traffic of the workload run alone, from the first word of vector 8 to the first
 # word of vector 39 on output 0 (31 vectors, 1,984 cycles at one vector in 64 cycles),
 # where the whole run also counts the register setup, during which the gated SRAMs stand
-# still. Sign-off's panel run simulates the bench in Verilator around the panel, where
-# the setup ends 2,695 ns earlier than in the top's run (mk/power_eco.mk says why), so
-# this window lies that much earlier than the top variant's. The times come from
-# tests/traffic_window/traffic_window_tb.sv, and make check-traffic-window fails if they
-# differ from those below. make power-traffic runs it whole, because the top's variant
+# still. The times come from tests/traffic_window/traffic_window_tb.sv, and make
+# check-traffic-window fails if they differ from those below or from the top variant's.
+# make power-traffic runs it whole, because the top's variant
 # takes a panel's power only from a whole run.
 include = "signoff/panel_power_eco.limits.toml"
 name = "panel_power_eco_traffic"
@@ -97,5 +95,5 @@ reason = "the bus carries the 32-bit register data, and no table entry of a pane
 
 [power]
 workload = "test=workload"
-from_ns = 26969.5
-to_ns = 28953.5
+from_ns = 29664.5
+to_ns = 31648.5
