@@ -638,7 +638,7 @@ Folder                        Contents
 ============================  ====================================================
 
 ``make ci`` is the test command, and ``.ci/run`` installs what it needs and
-calls it. Its 20 steps run in four chains side by side
+calls it. Its 21 steps run in four chains side by side
 (``scripts/ci_steps.sh``), each on cores of its own, so that no chain starves
 another's proofs or simulations:
 
@@ -665,7 +665,9 @@ another's proofs or simulations:
        copy, the SRAM clock comparison on its cases in
        ``tests/cases/sram_clock`` (one of which must fail), and the traffic
        window of the power variants with its bad cases in
-       ``tests/cases/traffic_window`` (``make check-traffic-window``)
+       ``tests/cases/traffic_window`` (``make check-traffic-window``), and
+       the register accesses of the workload run in both simulators with the
+       bad case in ``tests/cases/reg_access`` (``make check-reg-access``)
    * - ``layout``
      - 4
      - synthesis and placement of the panel, the floorplan check,
@@ -676,7 +678,9 @@ another's proofs or simulations:
 The mutant runs prove many mutants at once, and a proof still open after about
 a minute leaves a survivor, so the cores are pinned and never oversubscribed. On
 a machine with fewer than 15 cores the chains run one after another, and each
-sign-off and simulation step then has every core. No two chains share a build or sign-off folder, which is why the
+sign-off and simulation step then has every core. The layout steps keep their
+four threads, because placement and the views are repeated exactly only at a
+fixed thread count. No two chains share a build or sign-off folder, which is why the
 early runs write to ``build/signoff/panel_early`` and
 ``build/signoff/expander_early``. Each step's log is in ``build/ci``. A step
 that fails, or leaves no result, is counted as failed, and the run ends with a

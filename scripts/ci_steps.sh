@@ -68,7 +68,11 @@ chain_sources() {
     run_step traffic-window bash -c "make check-traffic-window THREADS=$jobs_sources && \
       ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/stalls.log signoff/panel_power_eco_traffic.toml && \
       ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log tests/cases/traffic_window/shifted.toml && \
-      ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log signoff/panel_power_eco_traffic.toml"
+      ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log \
+        signoff/expander_power_eco_traffic.toml --window tests/cases/traffic_window/verilator_race.log \
+        tests/cases/traffic_window/race.toml"
+    run_step reg-access bash -c "make check-reg-access THREADS=$jobs_sources && \
+      ! python3 scripts/access_cycles.py tests/cases/reg_access/simulator.log tests/cases/reg_access/verilator_race.log"
 }
 
 chain_layout() {
@@ -86,7 +90,7 @@ chain_layout() {
 
 chains=(function_expander function_panel sources layout)
 steps=(model latency four-state function-expander function-panel eco-source function-panel-eco power-source
-  function-panel-power latency-power sram-clock-compare traffic-window synth-panel place-panel
+  function-panel-power latency-power sram-clock-compare traffic-window reg-access synth-panel place-panel
   floorplan-check-panel equiv-panel early-panel views-panel synth-expander early-expander)
 
 # Side by side where the cores allow, else one chain after another
@@ -99,6 +103,8 @@ if [ "$cores" -ge "$cores_needed" ]; then
     wait
 else
     echo "$cores cores, fewer than the $cores_needed of the chains side by side: one chain after another"
+    # Layout steps keep their threads, because placement repeats exactly only at
+    # a fixed thread count.
     jobs_expander=$cores
     jobs_panel=$cores
     jobs_sources=$cores
