@@ -77,3 +77,9 @@ picture-routed-expander: $(ECO_TOP)/eco.stamp
 picture-routed-panel picture-routed-expander: picture-routed-%:
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/$* WIDTH=$(if $(filter panel,$*),900,1200) \
 	  openroad -exit -no_init scripts/routed_picture.tcl
+
+# Floorplan of the routed ECO top, with units coloured by their placed fences
+.PHONY: picture-floorplan-expander
+picture-floorplan-expander: $(ECO_TOP)/eco.stamp
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(CURDIR)/$(ECO_TOP) PLACED_DEF=$(CURDIR)/$(BUILD)/expander/3_place.def \
+	  openroad -exit -no_init scripts/floorplan_picture.tcl
