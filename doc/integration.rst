@@ -249,11 +249,11 @@ At release 1.0 the block draws 138.35 mW there (run ``make-signoff-3``), and
 the drop rests on the SRAMs' own Liberty power, which is higher than the
 specification's estimates of 2.0 mW for each 256x34 or 128x64 and 1.0 mW for
 each 64x28 (64 mW for all 40 macros, estimate). Release 1.1 clocks each SRAM
-only when it is accessed, which brings the block to 31.97 mW at the workload run
-against a goal of 70.0 mW (run ``make-signoff-4``). Its SRAMs then draw less
+only when it is accessed, which brings the block to 31.27 mW at the workload run
+against a goal of 70.0 mW (run ``make-signoff-5``). Its SRAMs then draw less
 than the estimates, so its drop is checked both at the workload's power (0.26%
-in the top, 0.14% in a panel) and with the estimates added to each SRAM (0.82%
-and 0.29%, with the block at 95.97 mW).
+in the top, 0.14% in a panel) and with the estimates added to each SRAM (0.81%
+and 0.29%, with the block at 95.27 mW).
 
 Most of the workload run is register setup. Under sustained traffic, one vector
 in 64 cycles, the block draws 114.9 mW and a panel 13.69 mW (run
@@ -441,17 +441,18 @@ Known limits
 Verification status
 -------------------
 
-Release 1.1 is the design handed off. Its figures come from run
-``make-signoff-4``, one uninterrupted ``make signoff`` from a clean checkout of
-``c299aaa`` (``runs/make_signoff.rst``), unless another run is named. The
-commits after it add records and documents, the full-rate power variants with
-their check (``runs/power.rst``) and the parallel CI, which change no layout.
-The release bars passed in run ``release-1.1``, a new build of a clean checkout
-of ``f075ced``: ``signoff run --release`` gave SIGNOFF PASS on
-``panel_power_eco`` and ``expander_power_eco``, 30 checks each, with every
-figure equal to ``make-signoff-4``'s and the locked files compared
-(``runs/release_1.1/``). The panel's passed again once the pending list had its
-row (run ``drc-draws``). The change is recorded in ``runs/power_eco.rst``.
+Release 1.1 is the design handed off. It was cut at ``c299aaa`` and signed
+off in run ``make-signoff-4``, and its release bars passed in run
+``release-1.1`` (``runs/release_1.1/``). The commits after it change no layout.
+They add the full-rate power variants with their check (``runs/power.rst``),
+the parallel CI, and a testbench that samples the design's outputs and drives
+its inputs at the falling clock edge and stops on missing case data
+(``d1b86c7``, ``runs/testbench.rst``). With that bench every configuration was
+signed off again in run ``make-signoff-5``, one uninterrupted ``make signoff``
+from a clean checkout of ``b111e9e`` followed by ``make release``
+(``runs/make_signoff.rst``). Its six final DEFs are byte-identical to
+``make-signoff-4``'s, and the figures below come from it unless another run is
+named. The change of release 1.1 is recorded in ``runs/power_eco.rst``.
 
 RTL freeze is declared at commit ``f7ddbee``. One change followed it, for a
 failing report: commit ``939434a`` starts the panels' assertions only after a
@@ -471,17 +472,18 @@ The figures of both releases:
 
    * - Target
      - Limit
-     - Release 1.1 (make-signoff-4)
+     - Release 1.1 (make-signoff-5)
      - Release 1.0 (make-signoff-3)
    * - Power at the workload run
      - 8.0 mW a panel, 70.0 mW the block
-     - 3.49 mW a panel, 32.0 mW the block (estimates: typical-only SRAM views,
+     - 3.40 mW a panel, 31.3 mW the block (estimates: typical-only SRAM views,
        zero-delay activity)
-     - 16.78 mW, 138.4 mW (no goal)
+     - 16.78 mW, 138.4 mW (no goal); 16.72 mW and 137.8 mW with the bench of
+       ``d1b86c7`` (make-signoff-5)
    * - Power at full rate, over the workload run's steady traffic
      - the same goals (stated for the whole run)
-     - missed: 13.69 mW a panel, 114.9 mW the block (run ``power-traffic``,
-       ``runs/power.rst``), listed in ``signoff/pending``
+     - missed: 13.69 mW a panel, 114.9 mW the block (``runs/power.rst``),
+       listed in ``signoff/pending``
      - not measured
    * - core_clk at SS, 0.63 V, 100 C
      - 1.0 GHz
@@ -523,10 +525,10 @@ The figures of both releases:
      - the same
    * - Static IR drop
      - 1.0% panel, 2.0% top, 3% together
-     - at the workload: panel 0.14%, top 0.26%, together 0.41%; with the
+     - at the workload: panel 0.14%, top 0.26%, together 0.40%; with the
        specification's SRAM estimates added: panel 0.29%, top
-       0.82%, together 1.11%
-     - 0.69%, 1.20%, 1.89%
+       0.81%, together 1.10%
+     - 0.69%, 1.20%, 1.89%; 0.69%, 1.19%, 1.88% with the bench of ``d1b86c7``
    * - Cells
      - about 26,000 a panel, 14,000 top
      - 23,462 a panel placed, top 11,861 placed, 199,557 over both levels
@@ -553,8 +555,8 @@ and ECO area checks, and release 1.0.
 
 What is open: one row of ``signoff/pending``. At full rate, over the steady
 traffic of the workload run (31 vectors, one in 64 cycles), a panel draws
-13.69 mW against the goal of 8.0 mW and the block 114.9 mW against 70.0 mW (run
-``power-traffic``, ``runs/power.rst``). The SRAMs draw 3.19 mW of a panel's
+13.69 mW against the goal of 8.0 mW and the block 114.9 mW against 70.0 mW (runs
+``power-traffic`` and ``make-signoff-5``, ``runs/power.rst``). The SRAMs draw 3.19 mW of a panel's
 figure, as planned; the rest is the datapath, which switches in every cycle at
 full rate and which the SRAM clock gating does not reach (the five MAC lanes
 alone draw 6.8 mW). The goals are stated for the whole workload run, and are
@@ -574,22 +576,15 @@ What was not checked in full, or is weak:
   rest on 20,000 random cycles. Nothing proves those points one by one. The
   project's own equivalence run (``make equiv-panel``, and its copies in
   ``build/eco/panel/equiv`` and ``build/power/panel/equiv``, all in run
-  ``make-signoff-4``) proves each synthesized netlist equal to its RTL at the
+  ``make-signoff-5``) proves each synthesized netlist equal to its RTL at the
   panel's outputs and SRAM pins, with ``scan_en`` held at 0 and the registers
   left unpaired, and sign-off's ``equiv`` check proves each final netlist equal
   to its synthesized one, so what those registers feed is proved at the pins.
 * The power figures are estimates: the SRAMs have typical-only views and the
   activity comes from a zero-delay simulation of the workload run. The whole
-  run's 3.49 mW a panel is mostly register setup, with the datapath idle; the
+  run's 3.40 mW a panel is mostly register setup, with the datapath idle; the
   plan's 6.0 mW counted the SRAMs at full rate but the rest at that average,
   which the full-rate figure above shows to be far too low.
-* The testbench, locked as released, samples ``reg_ack`` in the same time step
-  as the register that drives it, a race: in Verilator each register access of
-  a run's setup ends one ``reg_clk`` cycle sooner than in the project's
-  simulator (2,695 ns over the workload run's setup). The design's own timing
-  of each access is the same in both, and no check depends on it, but the
-  panel's and the top's sign-off runs place the same traffic at different
-  times (``make check-traffic-window`` holds both windows).
 * The sign-off's DRC reads a sample of the windows of each die: 36 of the
   panel's 100 and 198 of the top's 989 a run. For release 1.1, six draws of the
   panel and three of the top found no violation (runs ``release-1.1`` and
@@ -604,9 +599,6 @@ What was not checked in full, or is weak:
   of release 1.1) were argued, not proved, equivalent.
 * Both levels are below the planned cell counts, for the reasons that
   ``doc/plan.rst`` gives under Measured sizes.
-* The frozen testbench passes a run whose data folder is missing without
-  checking anything; the ECO's copy fails such a run, and the frozen bench is
-  left as it signed off.
 
 Building and checking
 ---------------------
@@ -734,3 +726,9 @@ under the M6 to M9 grid) and ``doc/images/panel_routed.png``, from run
 ``scripts/routed_picture.tcl``). Release 1.1 keeps the top's final DEF and the
 panel's abstract byte for byte, so the top picture is also that of release
 1.1, and its panel differs only by the ten cells of the gating.
+``doc/images/expander_floorplan.png``, in the README, draws the routed top of
+run ``make-signoff-5`` at 480 pixels so that its floorplan reads: the panels by
+their abstracts with their names, the spine's units coloured as in the placed
+picture (each cell takes the unit of its fence in the placed design), the pin
+groups marked on the die edges, and the wiring dimmed (``make
+picture-floorplan-expander``, ``scripts/floorplan_picture.tcl``).

@@ -1101,6 +1101,13 @@ written from the same specification independently of the RTL, and tests each
 panel where it stands. Each finding of the design review has a run or a script
 that covers it (see *Launceston-BWE design review*).
 
+The testbench reads the design's outputs as they stood at the falling edge
+before each rising edge, and drives its inputs at the falling edge, so that
+every simulator sees the same cycles whatever order it gives the processes
+woken by a clock edge. Before it starts, it counts the words of each data
+file against ``sizes.hex`` and stops with ``BENCH FAIL`` on a missing or short
+file.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84

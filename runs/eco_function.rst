@@ -105,7 +105,9 @@ testbench passes all ten runs on the truncation data, the rounding run
 included, so the patch changes nothing but the data folder and the new run.
 With a folder that does not exist, the run now stops with
 ``BENCH FAIL no data in tests/cases/nothing/rounding/``, where the frozen
-testbench would pass an empty run.
+testbench would pass an empty run. From ``d1b86c7`` the bench itself counts
+the words of every data file, the frozen design's runs included, and the patch
+keeps only the data folder and the rounding run (``testbench.rst``).
 
 Sign-off of the function
 ------------------------

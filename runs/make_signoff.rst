@@ -378,3 +378,85 @@ After ``signoff/pending`` gained its row for ``panel_power_eco_traffic``
     SIGNOFF PASS panel_power_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 so a row of another configuration does not open the release bar of release 1.1.
+
+Run at ``b111e9e`` (make-signoff-5), with the testbench of ``d1b86c7``
+---------------------------------------------------------------------
+
+The testbench now samples the design's outputs and drives its inputs at the
+falling clock edge, and it stops on missing case data (``testbench.rst``).
+``make signoff`` also runs the full-rate variants and the checks of the
+register accesses and of the traffic window. A fresh clone of ``b111e9e``,
+with an empty build folder and the locked files beside it, ran ``make signoff``
+from 19:30:26 to 23:30:47 (240 min 21 s) and then ``make release`` from
+23:30:47 to 00:16:48 (46 min 1 s). The build and both ECOs took 8 minutes.
+
+Release 1.1 first, then the full-rate variants::
+
+    SIGNOFF PASS panel_power_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS panel_power_eco_ir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander_power_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL expander_power_eco_ir (not signed off): 2 passed; not run: ...
+    TRAFFIC WINDOW PASS                   (29664.5 to 31648.5 ns in both simulators and both variants)
+    ACCESS CYCLES PASS                    (539 accesses in the same cycles)
+    SIGNOFF OPEN panel_power_eco_traffic (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL expander_power_eco_traffic (not signed off): 2 passed; not run: ...
+
+with the own checks of release 1.1::
+
+    panel/6_final.def: OK                 (and the other three DEFs of release 1.0)
+    changed cell area 1.66 um2, 0.04% of the frozen cell area, limit under 2%
+    whole DEF: byte-identical             (top against release 1.0)
+    SRAM clock pins: every pin within 5.0 ps of the reference at SS, TT, FF, every enable meets setup at SS, every input meets hold at FF
+    Flat timing at SS in mode func: no negative slack      (setup +17.8 ps, hold +22.6 ps)
+    Flat timing at FF in mode func: no negative slack      (setup +326.8 ps, hold +8.2 ps)
+    Flat timing at SS in mode shift: no negative slack     (setup +816.5 ps)
+    Flat timing at FF in mode shift: no negative slack     (hold +8.2 ps)
+    Clock check at SS: insertion 423.8 ps, skew 85.4 ps; TT 323.0 and 61.5 ps; FF 269.4 and 51.2 ps
+    scan shift: PASS                      (panel, 2 chains; expander, 17 chains)
+    SLVT share of panel: 10.0%, of expander: 8.5%
+    Panels at the top: 27.18 mW, against 8 x 3.398 = 27.18 mW
+    IR drop: top 0.26% + panel 0.14% = 0.40%, within the limit of 3.0%
+    Panels at the top: 91.18 mW, against 8 x 11.398 = 91.18 mW
+    IR drop: top 0.81% + panel 0.29% = 1.10%, within the limit of 3.0%
+    LATENCY PASS, FOUR-STATE PASS         (gated RTL)
+
+Release 1.0 and the frozen design followed, each with the own checks of
+``make-signoff-4``, now with ``make equiv-panel`` again ``Verdict:
+EQUIVALENT``::
+
+    SIGNOFF PASS panel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    IR drop: top 1.19% + panel 0.69% = 1.88%, within the limit of 3.0%     (frozen and release 1.0)
+    changed cell area 26.21 um2, 0.71% of the frozen cell area, limit under 2%
+    All floorplan checks of panel passed, All floorplan checks of expander passed
+
+This time every configuration compared the locked files (``lock`` passed, 2 of
+2 items). Then ``make release`` in the same build::
+
+    SIGNOFF PASS panel_power_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS expander_power_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``record`` passed on 15 figures of the panel and 16 of the top against the
+``runs/signoff.csv`` that this run had written, and nothing open: the one
+pending row belongs to the traffic variant. The console output of both release runs is in
+``make_signoff_5/``.
+
+Against ``make-signoff-4``:
+
+* All six final DEFs are byte-identical (``md5sum`` in the build folder against
+  ``release_1.0/final_def.md5`` and ``release_1.1/final_def.md5``).
+* Every slack of every configuration, the flat timing and clock figures, the
+  SRAM clock comparison (-4.6 to +2.2 ps), the SLVT shares and both ECO areas
+  are equal.
+* Power and drop moved, because sign-off's panel runs now simulate the same
+  register setup as the top's, 2,695 ns longer than before. A panel of release
+  1.1 comes to 3.398 mW (3.485 before) and the block to 31.271 mW (31.970), the
+  summed drop at the workload to 0.40% (0.41%) and on the estimate basis to
+  1.10% (1.11%). The full-rate figures are equal but for 0.2 uW at the top.
+  ``testbench.rst`` gives every figure that the bench moved and the cause.
+* ``runs/signoff.csv``, written anew by ``--record``, changed only in the
+  seven power figures of the whole runs.
+* DRC ran on 36 of the panel's 100 windows and 198 of the top's 989 in each
+  run, with no violation.

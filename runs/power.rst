@@ -10,6 +10,12 @@ clock network, sequential, combinational and macros add up to the total, and
 leakage is counted within them. At the block, each panel is a macro counted at
 its own run's power, so the block's own cells are the total less the macros.
 
+These tables come from the bench as it was up to ``6b98d0c``, which ran the
+panel's sign-off workload 2,695 ns shorter than the top's. With the bench of
+``d1b86c7`` both run 31,912.5 ns, and run ``make-signoff-5`` measured release
+1.1 at 3.40 mW a panel and 31.27 mW the block, and release 1.0 at 16.72 mW and
+137.82 mW (``testbench.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -118,20 +124,19 @@ layouts, limits and run, and count activity only from the first word of vector
 8 to the first word of vector 39 on output 0: 31 vectors in 1,984 cycles, the
 span over which the bench measures its 64 cycles a vector.
 
-The bench samples ``reg_ack`` in the same time step as the register that drives
-it, so each register access of the setup takes one ``reg_clk`` cycle less in
-Verilator, which times the RTL around the hardened panel in sign-off's panel
-run, than in the project's simulator, which agrees with the top's netlist in
-sign-off's top run. The access itself, from ``reg_req`` to ``reg_ack``, takes
-35 ns in both; only the bench's next request comes one cycle sooner. The
-panel's window therefore lies at 26,969.5 to 28,953.5 ns and the top's at
-29,664.5 to 31,648.5 ns. ``make check-traffic-window`` runs
-``tests/traffic_window/traffic_window_tb.sv`` around the unchanged bench in both
-simulators and fails unless each variant names its window and both are equally
-long (``tests/cases/traffic_window`` has the cases that it must fail), and
-sign-off confirmed each window (``activity is counted from 26969.5 to 28953.5 ns
-of the run's 29217.5``, and ``from 29664.5 to 31648.5 ns of the run's
-31912.5``).
+In this run the bench still sampled ``reg_ack`` in the same time step as the
+register that drives it, so each register access of the setup took one
+``reg_clk`` cycle less in Verilator, which times the RTL around the hardened
+panel in sign-off's panel run, than in the project's simulator, which agrees
+with the top's netlist in sign-off's top run. The panel's window therefore lay
+at 26,969.5 to 28,953.5 ns and the top's at 29,664.5 to 31,648.5 ns, and sign-off
+confirmed each (``activity is counted from 26969.5 to 28953.5 ns of the run's
+29217.5``, and ``from 29664.5 to 31648.5 ns of the run's 31912.5``). From
+``d1b86c7`` the bench samples and drives away from the clock edges, both
+variants take 29,664.5 to 31,648.5 ns, and ``make check-traffic-window``
+fails when the two simulators give different windows (``testbench.rst``). Run
+``make-signoff-5`` measured the same traffic in the new window at 13.69 mW a
+panel and 114.9 mW the block, equal to the figures below.
 
 Run ``power-traffic`` used the build of run ``release-1.1`` (``f075ced``, the
 layouts of release 1.1) with the configurations of ``c463dac``: the panel's

@@ -358,6 +358,43 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `ci.rst`_
+   * - bench-race
+     - ``6b98d0c``, ``d1b86c7``
+     - bench, both simulators
+     - register accesses of the workload run: 538 of 539 in other cycles
+       before, all in the same cycles after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `testbench.rst`_
+   * - bench-data
+     - ``d1b86c7``
+     - bench, both simulators
+     - BENCH FAIL naming the file on a missing folder, a missing file and a
+       short file
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `testbench.rst`_
+   * - make-signoff-5
+     - ``b111e9e``
+     - both levels, all six configurations
+     - one uninterrupted make signoff with the traffic variants, then make
+       release: SIGNOFF PASS on all six, the release bars pass; DEFs
+       byte-identical to make-signoff-4's; 240 min 21 s and 46 min 1 s
+     - +23.9 / +146.6
+     - 0
+     - +7.6 / +9.7
+     - 0
+     - 0 (36 of 100 and 198 of 989 windows)
+     - 23,462 and 11,861 placed
+     - `make_signoff.rst`_, `testbench.rst`_
 
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
@@ -372,3 +409,4 @@ estimate after placement. Records of the runs are beside this table, and
 .. _power_eco.rst: power_eco.rst
 .. _power.rst: power.rst
 .. _ci.rst: ci.rst
+.. _testbench.rst: testbench.rst

@@ -8,7 +8,7 @@ expander,exceptions,14
 expander,hold_slack_ns,0.009693
 expander,max_delays_ns,1
 expander,period_ns,1
-expander,power_mw,138.323
+expander,power_mw,137.789
 expander,setup_slack_ns,0.146564
 expander,synth_cells,5811
 expander,timed_endpoints,9680
@@ -22,7 +22,7 @@ expander_eco,exceptions,14
 expander_eco,hold_slack_ns,0.009693
 expander_eco,max_delays_ns,1
 expander_eco,period_ns,1
-expander_eco,power_mw,138.353
+expander_eco,power_mw,137.817
 expander_eco,setup_slack_ns,0.146564
 expander_eco,synth_cells,5811
 expander_eco,timed_endpoints,9680
@@ -36,7 +36,7 @@ expander_power_eco,exceptions,14
 expander_power_eco,hold_slack_ns,0.009693
 expander_power_eco,max_delays_ns,1
 expander_power_eco,period_ns,1
-expander_power_eco,power_mw,31.9699
+expander_power_eco,power_mw,31.271
 expander_power_eco,setup_slack_ns,0.146564
 expander_power_eco,synth_cells,5811
 expander_power_eco,timed_endpoints,9680
@@ -49,7 +49,7 @@ panel,excepted_endpoints,0
 panel,exceptions,2
 panel,hold_slack_ns,0.009417
 panel,period_ns,1
-panel,power_mw,16.7794
+panel,power_mw,16.7126
 panel,setup_slack_ns,0.023903
 panel,synth_cells,21613
 panel,timed_endpoints,17318
@@ -62,7 +62,7 @@ panel_eco,excepted_endpoints,0
 panel_eco,exceptions,2
 panel_eco,hold_slack_ns,0.009417
 panel_eco,period_ns,1
-panel_eco,power_mw,16.7832
+panel_eco,power_mw,16.7161
 panel_eco,setup_slack_ns,0.023903
 panel_eco,synth_cells,21582
 panel_eco,timed_endpoints,17318
@@ -75,7 +75,7 @@ panel_power_eco,excepted_endpoints,0
 panel_power_eco,exceptions,2
 panel_power_eco,hold_slack_ns,0.007584
 panel_power_eco,period_ns,1
-panel_power_eco,power_mw,3.48523
+panel_power_eco,power_mw,3.39787
 panel_power_eco,setup_slack_ns,0.023903
 panel_power_eco,synth_cells,21585
 panel_power_eco,timed_endpoints,17328
@@ -88,7 +88,7 @@ panel_power_eco_ir,excepted_endpoints,0
 panel_power_eco_ir,exceptions,2
 panel_power_eco_ir,hold_slack_ns,0.007584
 panel_power_eco_ir,period_ns,1
-panel_power_eco_ir,power_mw,11.4852
+panel_power_eco_ir,power_mw,11.3979
 panel_power_eco_ir,setup_slack_ns,0.023903
 panel_power_eco_ir,synth_cells,21585
 panel_power_eco_ir,timed_endpoints,17328
