@@ -87,3 +87,16 @@ The panel's function run is now the longest chain. The sources and layout
 chains end after four and six minutes and leave their six cores idle, which the
 function runs cannot take up once started, so a run near 8 minutes would need
 the mutant proofs shared across chains.
+
+Rehearsal with the register-access step (run ci-chains-4, at ``8a5c4d7``)
+-------------------------------------------------------------------------
+
+The step ``reg-access`` joins the sources chain: ``make check-reg-access``,
+then the comparison of the logs in ``tests/cases/reg_access``, which must
+fail. The traffic-window step now expects the race-era Verilator log with its
+own window to fail against the simulator's. A clean clone with an empty
+``HOME`` ran ``.ci/run`` from 00:33:26 to 00:43:46 and ended ``21 passed, 0
+failed`` in 10 min 20 s, with the chains at 547, 620, 325 and 361 s. The
+register-access step took 85 s and the traffic-window step 94 s. The mutant
+survivors were those of the earlier runs (17, 19 and 29 at the top, 8, 106 and
+109 in the panel).

@@ -358,6 +358,17 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `ci.rst`_
+   * - ci-chains-4
+     - ``8a5c4d7``
+     - both levels, CI
+     - with the register-access step: 21 passed, 0 failed in 10 min 20 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
    * - bench-race
      - ``6b98d0c``, ``d1b86c7``
      - bench, both simulators
