@@ -165,60 +165,55 @@ check-vt: $(BUILD)/panel/final.stamp $(BUILD)/expander/route.stamp
 	python3 scripts/vt_share.py $(BUILD)/panel/6_final.v --top panel --max-slvt $(SLVT_LIMIT)
 	python3 scripts/vt_share.py $(BUILD)/expander/6_final.v --top expander --max-slvt $(SLVT_LIMIT)
 
-# Drops of both levels add; each figure comes from the level's last whole sign-off.
+# Drops of both levels add, at the workload's power and on the basis of the
+# specification's SRAM estimates. The top's runs must count the panels at the power of
+# the panel's runs beside them.
 check-ir-total:
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/expander/report.json \
-	  --panel $(BUILD)/signoff/panel/report.json
+	  --panel $(BUILD)/signoff/panel/report.json --panels 8
+	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/expander_ir/report.json \
+	  --panel $(BUILD)/signoff/panel_ir/report.json --panels 8
 
-# Both levels from a clean checkout to GDS, the rounding ECO and the SRAM clock-gating
-# ECO on both, the whole sign-off of each configuration, then the project's own checks.
-# Release 1.1, the design handed off, goes first, and release 1.0 follows, because it
-# must still rebuild unchanged and pass. Each panel goes before its top, because the
-# top's run needs its verdict. The panel's drop and traffic variants run whole, because
-# the top's variants take the panel's power only from a whole run, and the top's variants
+# Steady traffic of the workload run, over which the traffic variants take power
+# The wrapper runs the bench's workload run in the simulator and in Verilator, which
+# sign-off uses, and prints the window. Both variants must name it, and both simulators
+# must give the same one.
+TRAFFIC_DIR = $(CHECK_DIR)/traffic_window
+
+.PHONY: check-traffic-window
+check-traffic-window: $(SIM_CELLS)
+	rm -rf $(TRAFFIC_DIR) && mkdir -p $(TRAFFIC_DIR)
+	{ cat $(RTL_FILES); echo tb/expander_tb.sv; echo tests/traffic_window/traffic_window_tb.sv; } > $(TRAFFIC_DIR)/files.f
+	$(call simulate,traffic_window_tb,$(TRAFFIC_DIR)/files.f,+test=workload,$(TRAFFIC_DIR)/simulator.log) > /dev/null
+	$(BENCH_VERILATOR) --top-module traffic_window_tb --Mdir $(TRAFFIC_DIR)/obj -o traffic_window_tb \
+	  -f $(TRAFFIC_DIR)/files.f $(SIM_CELLS) > $(TRAFFIC_DIR)/verilator_build.log 2>&1 || \
+	  { tail -n 20 $(TRAFFIC_DIR)/verilator_build.log; exit 1; }
+	$(TRAFFIC_DIR)/obj/traffic_window_tb +verilator+seed+1 +test=workload > $(TRAFFIC_DIR)/verilator.log 2>&1
+	python3 scripts/traffic_window.py --window $(TRAFFIC_DIR)/simulator.log signoff/expander_traffic.toml \
+	  --window $(TRAFFIC_DIR)/verilator.log signoff/panel_traffic.toml
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each configuration,
+# then the project's own checks. Each panel run goes before its top's, because the top's
+# run needs its verdict. The panel's drop and traffic variants run whole, because the
+# top's variants take the panel's power only from a whole run, and the top's variants
 # run only their power and drop checks.
-signoff: final-panel abstract-panel final-expander eco-panel eco-expander power-panel power-expander
-	signoff run signoff/panel_power_eco.toml --record
-	signoff run signoff/panel_power_eco_ir.toml --record
-	signoff run signoff/expander_power_eco.toml --record
-	signoff run signoff/expander_power_eco_ir.toml --only power,ir --out $(BUILD)/signoff/expander_power_eco_ir
-	$(MAKE) check-traffic-window check-reg-access
-	signoff run signoff/panel_power_eco_traffic.toml --record
-	signoff run signoff/expander_power_eco_traffic.toml --only power,ir --out $(BUILD)/signoff/expander_power_eco_traffic
-	$(MAKE) check-release-1.0 check-power-area check-power-top-frozen check-sram-clock check-flat-timing-power \
-	  check-clock-power check-scan-power check-vt-power check-ir-total-power check-latency-power check-four-state-power
-	$(MAKE) handoff
-	signoff run signoff/panel_eco.toml --record
-	signoff run signoff/expander_eco.toml --record
+signoff: final-panel abstract-panel final-expander
 	signoff run signoff/panel.toml --record
+	signoff run signoff/panel_ir.toml --record
 	signoff run signoff/expander.toml --record
+	signoff run signoff/expander_ir.toml --only power,ir --out $(BUILD)/signoff/expander_ir
+	$(MAKE) check-traffic-window check-reg-access
+	signoff run signoff/panel_traffic.toml --record
+	signoff run signoff/expander_traffic.toml --only power,ir --out $(BUILD)/signoff/expander_traffic
 	$(MAKE) check-flat-timing check-clock check-scan check-vt check-ir-total check-latency \
 	  check-four-state check-floorplan-panel check-floorplan-expander equiv-panel
-	$(MAKE) check-eco-area check-eco-top-frozen check-flat-timing-eco check-clock-eco check-scan-eco check-vt-eco \
-	  check-ir-total-eco check-latency-eco check-four-state-eco
+	$(MAKE) handoff
 
 # The release bars on the layouts that make signoff built and judged
 .PHONY: release
 release:
-	signoff run signoff/panel_power_eco.toml --release --out $(BUILD)/release/panel_power_eco
-	signoff run signoff/expander_power_eco.toml --release --out $(BUILD)/release/expander_power_eco
-
-# Rounding ECO
-# The frozen RTL, bench and model stay as they are. Every patch in eco/ is applied
-# to a copy of them in $(ECO_SOURCE), and the ECO's file list names that copy.
-ECO_BUILD   = $(BUILD)/eco
-ECO_SOURCE  = $(ECO_BUILD)/source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED  = rtl tb model tests
-
-$(ECO_BUILD)/source.stamp: FORCE
-	$(call stamped,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_COPIED), \
-	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && \
-	  for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done && \
-	  sed 's|^|$(ECO_SOURCE)/|' $(RTL_FILES) > $(ECO_BUILD)/files.f)
-
-.PHONY: eco-source
-eco-source: $(ECO_BUILD)/source.stamp
+	signoff run signoff/panel.toml --release --out $(BUILD)/release/panel
+	signoff run signoff/expander.toml --release --out $(BUILD)/release/expander
 
 -include mk/*.mk
 

@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/half_even"
     ],
     "seconds": 40,
     "plusargs": [
@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=malformed",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

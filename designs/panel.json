@@ -50,7 +50,7 @@
     "inc": [],
     "instance": "dut.u_panel0",
     "data": [
-      "tests/cases"
+      "tests/cases/half_even"
     ],
     "seconds": 40,
     "plusargs": [
@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=malformed",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,13 +1,10 @@
 # Hand-off views
 # One folder with the views of both levels for chip integration, taken from the
-# routed databases of the SRAM clock-gating ECO (release 1.1). Release 1.0 is handed
-# off with HANDOFF_PANEL=build/eco/panel HANDOFF_TOP=build/eco/expander, and the frozen
-# design with HANDOFF_PANEL=build/panel HANDOFF_TOP=build/expander. HANDOFF_FLAT holds the logs
-# of the flat timing check run on the same netlists. The target reads the databases
-# as they stand and never rebuilds them, because their stages would run again
-# whenever a layout script changes.
-HANDOFF_PANEL ?= $(BUILD)/power/panel
-HANDOFF_TOP   ?= $(BUILD)/power/expander
+# routed databases. HANDOFF_FLAT holds the logs of the flat timing check run on the
+# same netlists. The target reads the databases as they stand and never rebuilds them,
+# because their stages would run again whenever a layout script changes.
+HANDOFF_PANEL ?= $(BUILD)/panel
+HANDOFF_TOP   ?= $(BUILD)/expander
 HANDOFF_FLAT  ?= $(HANDOFF_TOP)/flat
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK  ?= $(BUILD)/handoff_work

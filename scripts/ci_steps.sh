@@ -54,22 +54,11 @@ chain_sources() {
     run_step model python3 -m unittest discover -s model -p 'test_*.py'
     run_step latency make check-latency THREADS="$jobs_sources"
     run_step four-state make check-four-state THREADS="$jobs_sources"
-    run_step eco-source make eco-source
-    run_step function-panel-eco signoff run signoff/panel_eco.toml --only lock,design,bench \
-      --out build/signoff/panel_eco_function -j "$jobs_sources"
-    run_step power-source make power-source
-    run_step function-panel-power signoff run signoff/panel_power_eco.toml --only lock,design,bench \
-      --out build/signoff/panel_power_eco_function -j "$jobs_sources"
-    run_step latency-power make check-latency-power THREADS="$jobs_sources"
-    run_step sram-clock-compare bash -c "python3 scripts/sram_clock_compare.py \
-      --reference 'tests/cases/sram_clock/reference_{corner}.log' --changed 'tests/cases/sram_clock/gated_{corner}.log' && \
-      ! python3 scripts/sram_clock_compare.py \
-      --reference 'tests/cases/sram_clock/reference_{corner}.log' --changed 'tests/cases/sram_clock/late_{corner}.log'"
     run_step traffic-window bash -c "make check-traffic-window THREADS=$jobs_sources && \
-      ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/stalls.log signoff/panel_power_eco_traffic.toml && \
+      ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/stalls.log signoff/panel_traffic.toml && \
       ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log tests/cases/traffic_window/shifted.toml && \
       ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log \
-        signoff/expander_power_eco_traffic.toml --window tests/cases/traffic_window/verilator_race.log \
+        signoff/expander_traffic.toml --window tests/cases/traffic_window/verilator_race.log \
         tests/cases/traffic_window/race.toml"
     run_step reg-access bash -c "make check-reg-access THREADS=$jobs_sources && \
       ! python3 scripts/access_cycles.py tests/cases/reg_access/simulator.log tests/cases/reg_access/verilator_race.log"
@@ -89,9 +78,8 @@ chain_layout() {
 }
 
 chains=(function_expander function_panel sources layout)
-steps=(model latency four-state function-expander function-panel eco-source function-panel-eco power-source
-  function-panel-power latency-power sram-clock-compare traffic-window reg-access synth-panel place-panel
-  floorplan-check-panel equiv-panel early-panel views-panel synth-expander early-expander)
+steps=(model latency four-state function-expander function-panel traffic-window reg-access synth-panel
+  place-panel floorplan-check-panel equiv-panel early-panel views-panel synth-expander early-expander)
 
 # Side by side where the cores allow, else one chain after another
 if [ "$cores" -ge "$cores_needed" ]; then

@@ -1,4 +1,4 @@
-include = "signoff/expander.limits.toml"
+include = "signoff/expander_power_eco.limits.toml"
 design = "design.json"
 
 patience = 3
@@ -23,6 +23,7 @@ name = "panel"
 lef = "build/panel/panel.lef"
 gds = "build/panel/6_final.gds"
 lib = { slow = "build/panel/panel_ss.lib", typical = "build/panel/panel_tt.lib", fast = "build/panel/panel_ff.lib" }
+report = "build/signoff/panel/report.json"
 
 # SRAMs inside the panel, kit views with the project's own models
 [[macro]]

@@ -1,4 +1,4 @@
-include = "signoff/panel.limits.toml"
+include = "signoff/panel_power_eco.limits.toml"
 design = "designs/panel.json"
 
 [files]

@@ -10,13 +10,19 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them well apart from
-# the registers, so their pins leave core_clk here and join the register tree below.
+# the registers, so their pins and the clock gates in front of them leave core_clk here
+# and join the register tree below.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/clk is driven by [$gate getName], not by a clock gate"
+    }
+    lappend sram_pins [list $pin $gate [$pin getNet]]
+    [$gate findITerm CLK] disconnect
     $pin disconnect
-    lappend sram_pins $pin
   }
 }
 
@@ -28,9 +34,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer
 
 # SRAMs on the register tree
-# Each SRAM gets its own copy of the nearest leaf buffer, fed from that buffer's input,
-# so that it reaches the registers' insertion. Leaves behind a clock gate are passed
-# over, because their input is a gated clock.
+# Each SRAM gets its own copy of the nearest leaf buffer, so that it reaches the
+# registers' insertion. Its clock gate goes ahead of that copy and takes its clock one
+# level higher, from the net that feeds the leaf's driver, so that the gate's delay
+# stands in for the driver's. Leaves behind a clock gate are passed over, because
+# their input is a gated clock.
 proc gated {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -42,7 +50,9 @@ proc gated {net} {
   return 0
 }
 
-foreach pin $sram_pins {
+set sram_gates {}
+foreach entry $sram_pins {
+  lassign $entry pin gate gated_net
   lassign [$pin getAvgXY] found x y
   set nearest {}
   foreach inst [$block getInsts] {
@@ -60,10 +70,59 @@ foreach pin $sram_pins {
     error "no ungated leaf buffer for [[$pin getInst] getName]"
   }
   set sram [[$pin getInst] getName]
-  $pin connect [[$nearest findITerm A] getNet]
+  set leaf_net [[$nearest findITerm A] getNet]
+  set driver [[$leaf_net getFirstOutput] getInst]
+  set tap_net [[$driver findITerm A] getNet]
+
+  $pin connect $leaf_net
   insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $sram/clk] \
     -location [list [microns $x] [microns $y]] -buffer_name clkbuf_sram -net_name clknet_sram
-  puts [format "%s: beside %s, %.1f um away" $sram [$nearest getName] [microns $nearest_distance]]
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $gated_net
+  $gated_net setSigType CLOCK
+  lassign [$driver getLocation] driver_x driver_y
+  $gate setLocation $driver_x $driver_y
+  [$gate findITerm CLK] connect $tap_net
+
+  set register {}
+  foreach term [[[$nearest findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set register [[$term getInst] getName]/[[$term getMTerm] getName]
+      break
+    }
+  }
+  lappend sram_gates [list $sram $gate $register]
+  puts [format "%s: beside %s, %.1f um away, gate clocked from %s" $sram [$nearest getName] \
+    [microns $nearest_distance] [$tap_net getName]]
+}
+
+# Gate sizes
+# Each gate takes the size whose SRAM pin comes closest to the arrival at a register
+# of its leaf, at the slow corner. The gates with DC in their name are left out,
+# because their 5.7 fF clock pin, against 2.1 fF, slows the tap net.
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene ss -digits 2 $pin}
+  if {![regexp {\(core_clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    error "no core_clk arrival at $pin"
+  }
+  return $late
+}
+
+foreach entry $sram_gates {
+  lassign $entry sram gate register
+  set best {}
+  foreach size {1 2 3 4 5} {
+    replace_cell [$gate getName] ICGx${size}_ASAP7_75t_L
+    estimate_parasitics -placement
+    set offset [expr {[late_arrival $sram/clk] - [late_arrival $register]}]
+    if {$best eq {} || abs($offset) < abs($best_offset)} {
+      set best $size
+      set best_offset $offset
+    }
+  }
+  replace_cell [$gate getName] ICGx${best}_ASAP7_75t_L
+  puts [format "%s: ICGx%d, %+.1f ps against %s" $sram $best $best_offset $register]
 }
 detailed_placement
 

@@ -48,9 +48,9 @@ set pin_track 0.048
 set halo_pin_side 4.32
 set halo_other_side 2.16
 
-set output_banks [lsort [insts_matching {u_output_bank[./]u_bank[01][./]}]]
-set beam_banks [lsort [insts_matching {u_beam_buffer[./]u_bank[01][./]}]]
-set calibration [insts_matching {u_calibrate[./]u_table[./]}]
+set output_banks [lsort [insts_matching {u_output_bank[./]u_bank[01][./]u_macro$}]]
+set beam_banks [lsort [insts_matching {u_beam_buffer[./]u_bank[01][./]u_macro$}]]
+set calibration [insts_matching {u_calibrate[./]u_table[./]u_macro$}]
 
 set y $core_top
 foreach inst $output_banks {
