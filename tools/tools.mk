@@ -101,7 +101,7 @@ $(LEVELS:%=$(BUILD)/%/equiv_place.stamp): $(BUILD)/%/equiv_place.stamp: $(BUILD)
 # $(BUILD)/LEVEL/STAGE.stamp runs flow/LEVEL/STAGE.tcl. The stage order is
 # given in the Makefile as prerequisites. The stamp of the stage before counts
 # among the inputs, but that of synthesis does not: the netlist itself does.
-# A level's ECO scripts are no input of its frozen stages.
+# The ECO scripts of earlier releases are no input of any stage.
 layout_level = $(patsubst %/,%,$(dir $(1)))
 
 # Options of the tree builder beyond OpenROAD's, by level, which a clock stage reads
