@@ -28,8 +28,10 @@ way, which gave the second table.
        read, and the single-port macro loses a word or corrupts a read in all
        eight panels.
      - serious
-     - Writer and reader banks swapped at a vector boundary. Credits count only
-       writable slots of the writer's bank, and a panel never refuses a word.
+     - Writer and reader banks trade at vector boundaries, and a copy from
+       the bank that the writer still fills gives way to every beam write.
+       Credits count only writable slots of the writer's bank, and a panel
+       never refuses a word.
      - ``stalls``, with the assertion that no bank of a pair is written and
        read in one cycle
    * - DR-3
@@ -308,3 +310,67 @@ the area of the five gates, the gate's enable setup and the hold at the SRAM
 inputs with a 5 ps allowance were checked and found sound. The slack of each
 enable and SRAM input path needs the layout's reports and is read from them by
 ``make check-sram-clock`` and ``make check-flat-timing-power``.
+Release 1.2 lays both levels out anew with both changes in the RTL, so the
+checks named above for the rounding and gating ECOs (``check-release-1.0``,
+``check-sram-clock``, the ``*_power_eco`` configurations and the ECO targets)
+run at commit ``bb436f2``, where those ECOs are built (``eco/README.rst``).
+
+Beam buffer sharing
+-------------------
+
+The change that lets the reader copy complete vectors from the writer's bank
+while a later vector is still open was checked in the same way, from the plan
+and the interface specification alone. The four findings were faults of the
+plan's text. In each case the RTL already did what the fix states, and the
+plan now says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - BB-1
+     - With every credit counter at 0, a good header that cuts the open
+       vector short must still be taken, since ready stays high inside a
+       vector. The plan's rule (a header is forwarded only while every
+       counter is above zero) would hold it back while its beams go on.
+     - serious
+     - Stated: such a header is forwarded without a credit check right
+       behind the abort marker, which frees the slot it uses, and its counter
+       runs one below zero until that credit returns.
+     - ``malformed``, ``stalls``
+   * - BB-2
+     - Headers that cut vectors short back to back need two broadcast words
+       each, so the broadcast would fall behind the input without bound.
+     - serious
+     - Stated: the parser holds one word, and a held beam of a vector that is
+       then aborted is dropped, so the lag stays at one word.
+     - ``malformed``
+   * - BB-3
+     - An aborted vector does not close, so a writer that left only at a
+       closing vector would open the next vector in the shared bank, and a
+       shared copy would give way to more than 16 writes.
+     - minor
+     - Stated: the writer leaves in the first cycle with no vector open, after
+       a close or an abort.
+     - ``open_vector``, ``malformed``
+   * - BB-4
+     - With two complete vectors and an open third in the writer's bank, both
+       copies are shared, against the plan's claim of one shared copy each
+       time the reader catches up.
+     - minor
+     - Stated: all shared copies of one catch-up together give way to at most
+       the 16 beams of the open vector, so each still starts the lanes within
+       35 cycles.
+     - ``open_vector``
+
+Ordering, a bank read and written in one cycle, a vector read before it is
+complete or after its slot is reused, the credit balance when the writer
+leaves with headers still in flight, a shared copy during the lanes' last pass
+at 3, 4 and 5 lanes, full rate with 16-beam and 1-beam vectors, paced input,
+and deadlock with the source stopped mid-vector, ``ENABLE`` cleared mid-vector
+or one output held not ready were worked through and found sound.

@@ -229,19 +229,56 @@ asserts this on all four banks of each panel.
 Beam buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One beam bank belongs to the writer and the other to the reader. They swap at
-a vector boundary, once the reader has emptied its bank and the writer's bank
-holds at least one whole vector. Bin, count and exponent of each slot are kept
-in flops beside the bank, since the 28-bit word has no room for them.
+The writer fills the four slots of one bank in order, and the reader copies
+vectors into the beam register in the order they were written. Once the
+reader has copied every vector of its own bank, it moves on to the writer's
+bank and copies the complete vectors there, even while the writer still has a
+later vector open in it. The writer leaves for the other, now empty, bank in
+the first cycle in which no vector is open, after the open vector closes or is
+aborted. When the reader is still busy in its own bank at that point, the
+writer stays, and the two trade banks at the moment the reader is done, as a
+plain ping-pong would. Bin, count and exponent of each slot are kept in
+flops beside the bank, since the 28-bit word has no room for them.
+
+A copy from the bank that the writer is still filling must share the bank's
+single port with the beam writes, which cannot wait. Such a copy gives way to
+every beam write, so its words can come with gaps, and it copies beam 0 last.
+The lanes start on a vector once its beam 0 is in the register, so they never
+read a beam that has not arrived. Ordinary copies run one beam a cycle in order
+from beam 0, and the lanes can start three cycles after the copy does. Shared
+copies happen only while the reader has caught up with the writer, and all of
+them together give way to at most the 16 beams of the one open vector, since
+the writer leaves the bank once that vector closes or is aborted. The lanes
+therefore start at most 35 cycles after a shared copy begins. At full rate the
+writer has closed its last vector long before the reader needs it (four
+vectors take 68 cycles to arrive and 256 to expand), so the banks trade
+without a shared copy and the throughput stays at one vector in 64 cycles.
+
+For example, take vectors A and B sent back to back and then the header and
+first beam of C, followed by a long gap. After reset the reader's bank is
+empty, so it already waits in the writer's bank and copies A from slot 0 as
+soon as A is complete. The writer leaves for the other bank after A, so B and C
+go into slots 0 and 1 there. Once A is copied, the reader moves on to B, whose
+bank still holds the open C. It copies B, giving way to any beam of C that
+arrives, and B leaves the outputs in its usual time however long C stays open.
 
 The broadcast has no ready, so a panel cannot refuse a beam word. Flow control
 is by credits instead, one credit for each writable slot in the writer's bank.
 The top keeps one counter for each panel, starting at 4 after reset, spends one
 on each panel for each header, and forwards a header only while all eight
-counters are above zero. At a swap the panel returns one credit for each vector
-that the reader took over. When a panel sees an abort marker it rewinds the
-writer to the start of the aborted slot and returns that slot's credit at once.
-Any run of malformed vectors therefore leaves the credits where they were.
+counters are above zero. When the writer leaves a bank, the panel returns one
+credit for each vector it wrote there. When a panel sees an abort marker it
+rewinds the writer to the start of the aborted slot and returns that slot's
+credit at once. Any run of malformed vectors therefore leaves the credits where
+they were.
+
+A good header inside an open vector needs two broadcast words, the abort marker
+and the header itself. It is forwarded without a credit check right behind the
+marker, which frees the slot it will use, so its counter can run one below zero
+until that credit comes back. The parser holds one word for this, and a held
+beam of a vector that is then aborted is dropped instead of sent, so the
+broadcast lags the input by at most one word however such headers follow each
+other.
 
 Calibration table
 ~~~~~~~~~~~~~~~~~

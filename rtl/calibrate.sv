@@ -321,9 +321,10 @@ module calibrate #(
   logic checks_armed;
 
   check_arming u_check_arming (
-      .clk  (clk),
-      .rst_n(rst_n),
-      .armed(checks_armed)
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .armed  (checks_armed)
   );
 
   always_ff @(posedge clk) begin

@@ -121,6 +121,7 @@ module expander (
   panel_crossbar u_panel_crossbar (
       .clk              (core_clk),
       .rst_n            (spine_rst_n),
+      .scan_en          (scan_en),
       .panel_map        (panel_map),
       .bank_ready       (bank_ready),
       .bank_read        (bank_read),

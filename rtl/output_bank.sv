@@ -9,6 +9,7 @@
 module output_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        write_valid,
     input  logic [2:0]  write_index,
@@ -147,9 +148,10 @@ module output_bank (
   logic checks_armed;
 
   check_arming u_check_arming (
-      .clk  (clk),
-      .rst_n(rst_n),
-      .armed(checks_armed)
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .armed  (checks_armed)
   );
 
   always_ff @(posedge clk) begin

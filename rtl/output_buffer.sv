@@ -13,6 +13,7 @@ module output_buffer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
     output logic             out_valid,
@@ -99,9 +100,10 @@ module output_buffer #(
   end
 
   // Held off while the reset is still unknown at power-up, before the reset
-  // synchronizers have filled, so that a four-state run does not fail on X.
+  // synchronizers have filled, so that a four-state run does not fail on X, and
+  // during scan shift, which leaves the fill count random.
   overflow_check :
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (scan_en !== 1'b0))
                    !(in_valid && (fill == FillBits'(DEPTH)) && out_valid && !out_ready));
 
 endmodule

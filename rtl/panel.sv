@@ -209,6 +209,7 @@ module panel #(
   beam_buffer u_beam_buffer (
       .clk           (core_clk),
       .rst_n         (reset_n),
+      .scan_en       (scan_en),
       .word_valid    (beam_valid_q),
       .word_data     (beam_data_q),
       .credit        (credit),
@@ -305,6 +306,7 @@ module panel #(
   output_bank u_output_bank (
       .clk         (core_clk),
       .rst_n       (reset_n),
+      .scan_en     (scan_en),
       .write_valid (write_valid),
       .write_index (write_index),
       .write_data  (write_data),

@@ -12,6 +12,7 @@ module panel_crossbar #(
 ) (
     input  logic             clk,
     input  logic [3:0]       rst_n,
+    input  logic             scan_en,
     input  logic [7:0][2:0]  panel_map,
     input  logic [7:0]       bank_ready,
     output logic [7:0]       bank_read,
@@ -175,6 +176,7 @@ module panel_crossbar #(
     ) u_buffer (
         .clk      (clk),
         .rst_n    (east_rst_n),
+        .scan_en  (scan_en),
         .in_valid (merge_valid[output_index]),
         .in_data  (merge_data[output_index]),
         .out_valid(out_valid[output_index]),

@@ -69,7 +69,8 @@ module weight_parser (
     class_next   = WordNone;
     closing_next = 1'b0;
     if (take) begin
-      if (good_header) begin
+      // With ENABLE clear, a good header inside a vector only aborts it.
+      if (good_header && (enable || !vector_open)) begin
         open_next  = 1'b1;
         left_next  = count;
         class_next = vector_open ? WordReplace : WordHeader;
