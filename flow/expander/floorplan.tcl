@@ -174,14 +174,17 @@ source $flow_dir/common/scan_swap.tcl
 # legalizer gives each region its own rows.
 #
 # The crossbar's registers on the panel side of a column (capture, valid, ready and
-# owner) join the stretch over that column's bank pins, about 72 um into each panel:
+# owner) join the stretch over that column's bank pins, about 72 um into each panel.
+# The west stretch reaches about 13 um past column 0's bank pins, because at 0.18 of
+# the core its edge fell on them and the captures piled up there beyond what routing
+# could fill:
 # west, middle and east for columns 0, 1 and 3, and a stretch of its own for column 2.
 # The run to the merge then starts from a register, not from a panel pin under the
 # panel's output budget. Data and valid registers are numbered column first, then
 # output, so column c holds data bits 56c to 56c + 55, valid bits 2c and 2c + 1, and
 # the ready and owner bits of panels c and c + 4.
 set spine_places {
-  west    {^u_weight_parser[./]|^u_register_port[./]|^u_reset_control[./](u_\w+_sync[./]|stretch_)|^u_panel_crossbar/(capture_data\[(\d|[1-4]\d|5[0-5])\]|capture_valid\[[01]\]|(ready_capture|owner)\[[04]\])}  0.00 0.18
+  west    {^u_weight_parser[./]|^u_register_port[./]|^u_reset_control[./](u_\w+_sync[./]|stretch_)|^u_panel_crossbar/(capture_data\[(\d|[1-4]\d|5[0-5])\]|capture_valid\[[01]\]|(ready_capture|owner)\[[04]\])}  0.00 0.21
   middle  {^u_panel_crossbar[./](merge_|gen_merge|pending|drained)|^u_panel_crossbar/(capture_data\[(5[6-9]|[6-9]\d|10\d|11[01])\]|capture_valid\[[23]\]|(ready_capture|owner)\[[15]\])}  0.42 0.58
   column2 {^u_panel_crossbar/(capture_data\[(11[2-9]|1[2-5]\d|16[0-7])\]|capture_valid\[[45]\]|(ready_capture|owner)\[[26]\])}  0.64 0.72
   east    {^u_panel_crossbar[./]gen_buffer|^u_panel_crossbar/(capture_data\[(16[89]|1[7-9]\d|2[01]\d|22[0-3])\]|capture_valid\[[67]\]|(ready_capture|owner)\[[37]\])}  0.86 1.00
