@@ -92,5 +92,5 @@ reason = "scan flops are swapped in and the 17 chains stitched after placement, 
 
 [power]
 workload = "test=workload"
-from_ns = 29664.5
-to_ns = 31648.5
+from_ns = 29663.5
+to_ns = 31647.5

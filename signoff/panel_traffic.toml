@@ -76,5 +76,5 @@ reason = "the bus carries the 32-bit register data, and no table entry of a pane
 
 [power]
 workload = "test=workload"
-from_ns = 29664.5
-to_ns = 31648.5
+from_ns = 29663.5
+to_ns = 31647.5
