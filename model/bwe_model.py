@@ -303,8 +303,15 @@ class Parser:
         self.remaining = 0
         self.open_header = None
 
-    def feed(self, word, position=None):
-        """Takes one word; returns (header position, Vector) when a vector completes."""
+    def feed(self, word, position=None, enabled=True):
+        """Takes one word; returns (header position, Vector) when a vector completes.
+
+        With enabled False the word is taken while ENABLE is 0, which happens
+        only inside an open vector. A good header then aborts that vector and
+        opens nothing.
+        """
+        if not enabled and self.open is None:
+            raise ValueError("no word is taken between vectors while ENABLE is 0")
         kind = (word >> 62) & 3
         if kind == KIND_HEADER:
             count = (word >> 4) & 0x1F
@@ -314,6 +321,9 @@ class Parser:
                 return None
             if self.open is not None:
                 self._error()
+                if not enabled:
+                    self._abort()
+                    return None
             self.open = Vector(exponent=word & 0xF, frequency_bin=(word >> 12) & 0xF, beams=[])
             self.remaining = count
             self.open_header = position

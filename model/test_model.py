@@ -305,6 +305,16 @@ class InputParser(unittest.TestCase):
         words = self.good(4)[:2] + [0] + self.good(1)
         self.assertEqual(len(m.parse(words)[0]), 1)
 
+    def test_header_while_disabled(self):
+        # a good header taken with ENABLE at 0 aborts the open vector and opens nothing
+        parser = m.Parser()
+        words = self.good(4)[:2] + self.good(2)
+        done = [parser.feed(word, position, enabled=position != 2) for position, word in enumerate(words)]
+        self.assertEqual(done, [None] * 5)
+        self.assertEqual((parser.errors, parser.vector_open), (3, False))
+        with self.assertRaises(ValueError):
+            m.Parser().feed(self.good(1)[0], enabled=False)
+
     def test_many_aborts(self):
         words = []
         for _ in range(9):
