@@ -120,8 +120,10 @@ module expander_tb;
   localparam int StreamInput = 0;
   localparam int StreamReady = 1;
   localparam int StreamTest = 2;
+  localparam int StreamScanCore = 3;
+  localparam int StreamScanReg = 4;
 
-  int unsigned random_state[3];
+  int unsigned random_state[5];
 
   function automatic int unsigned random_next(int stream = StreamTest);
     int unsigned value;
@@ -148,25 +150,39 @@ module expander_tb;
 
   // Clocks, started once the plusargs are read
   // Each rising edge is stamped by the process that makes it, before any process
-  // that the edge wakes can run.
+  // that the edge wakes can run. With clocks_on cleared each clock ends its high
+  // phase and then stays low.
+  bit clocks_on;
+  real core_half_ns;
+  real reg_half_ns;
+
   task automatic run_clocks();
     core_clk = 1'b0;
     reg_clk  = 1'b0;
+    clocks_on = 1'b1;
+    core_half_ns = period_ns / 2.0;
+    reg_half_ns = 2.5;
     fork
       forever begin
-        #(period_ns / 2.0);
-        core_clk = ~core_clk;
+        #(core_half_ns);
+        if (core_clk || clocks_on) core_clk = ~core_clk;
         if (core_clk) core_edge_time = $realtime;
       end
       begin
         #(reg_phase_ns);
         forever begin
-          #2.5;
-          reg_clk = ~reg_clk;
+          #(reg_half_ns);
+          if (reg_clk || clocks_on) reg_clk = ~reg_clk;
           if (reg_clk) reg_edge_time = $realtime;
         end
       end
     join_none
+  endtask
+
+  task automatic stop_clocks();
+    clocks_on = 1'b0;
+    wait (core_clk === 1'b0 && reg_clk === 1'b0);
+    #(10.0);
   endtask
 
   // Sampling and driving away from the active edge
@@ -196,6 +212,7 @@ module expander_tb;
     weight_in_valid = next_in_valid;
     weight_in_data = next_in_data;
     out_ready = next_ready;
+    if (scan_en) scan_in[15:0] = 16'(random_next(StreamScanCore));
   end
 
   always @(negedge reg_clk) begin
@@ -205,6 +222,7 @@ module expander_tb;
     reg_write = next_write;
     reg_addr = next_addr;
     reg_wdata = next_wdata;
+    if (scan_en) scan_in[16] = random_next(StreamScanReg) % 2 == 1;
   end
 
   // Outputs change only on their own clock
@@ -236,6 +254,7 @@ module expander_tb;
   logic [31:0] candidates[2];
   int vectors_out[2];
   longint first_word_cycle[2][MaxVectorsOut];
+  longint last_word_cycle[2][MaxVectorsOut];
   int vectors_pushed;
   int groups_after_write;
   int words_lost;
@@ -304,6 +323,7 @@ module expander_tb;
     if (word_index[o] == 0 && vectors_out[o] < MaxVectorsOut) first_word_cycle[o][vectors_out[o]] = core_cycle;
     word_index[o]++;
     if (word_index[o] == 64) begin
+      if (vectors_out[o] < MaxVectorsOut) last_word_cycle[o][vectors_out[o]] = core_cycle;
       word_index[o] = 0;
       queue_head[o]++;
       vectors_out[o]++;
@@ -313,6 +333,8 @@ module expander_tb;
   // Input driver
   int drive_pointer;
   int drive_end;
+  int drive_limit;
+  longint taken_cycle[MaxInputWords];
   int drive_gap_percent;
   int segment_request;
   int reset_segment;
@@ -442,6 +464,7 @@ module expander_tb;
             segment_vectors++;
           end
         end
+        taken_cycle[drive_pointer] = core_cycle;
         drive_pointer++;
       end
       input_blocked_run = (weight_in_valid && !seen_in_ready) ? input_blocked_run + 1 : 0;
@@ -490,7 +513,8 @@ module expander_tb;
     end
 
     flood_offered <= 1'b0;
-    if (drive_pointer < drive_end && (drive_gap_percent == 0 || random_below(100, StreamInput) >= drive_gap_percent) &&
+    if (drive_pointer < drive_end && (drive_limit < 0 || drive_pointer < drive_limit) &&
+        (drive_gap_percent == 0 || random_below(100, StreamInput) >= drive_gap_percent) &&
         (vector_open || outstanding() < max_outstanding)) begin
       next_in_valid = 1'b1;
       next_in_data  = input_words[drive_pointer];
@@ -1386,6 +1410,223 @@ module expander_tb;
     wait_drained();
   endtask
 
+  // Input held part-way through a segment
+  function automatic int header_count(int segment);
+    int found;
+    found = 0;
+    for (int i = segment_start(segment); i < segment_start(segment) + segment_length(segment); i++)
+      if (input_words[i][63:62] == 2'b01) found++;
+    return found;
+  endfunction
+
+  function automatic int header_position(int segment, int number);
+    int found;
+    found = 0;
+    for (int i = segment_start(segment); i < segment_start(segment) + segment_length(segment); i++) begin
+      if (input_words[i][63:62] == 2'b01) begin
+        if (found == number) return i;
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The driver offers no word from position limit on, and -1 lifts the hold. The
+  // limit changes at a falling edge, so that the driver sees it at the next rising edge.
+  task automatic hold_input(input int limit);
+    @(negedge core_clk);
+    drive_limit = limit;
+  endtask
+
+  task automatic wait_input_at(input int position, input int timeout);
+    int waited;
+    waited = 0;
+    while (drive_pointer < position) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("input stalled at word %0d, waiting for word %0d", drive_pointer, position));
+        return;
+      end
+    end
+  endtask
+
+  // Complete vectors leave the outputs while a later vector stays open
+  // LeaveBound counts the cycles from the last beam of the last complete vector to
+  // its last output word, and the gaps are the cycles the open vector is held.
+  localparam int LeaveBound = 1000;
+  localparam int LongGap = 20000;
+  localparam int ShortGap = 5000;
+
+  task automatic hold_vector_open(input int segment, input int gap, input bit clear_enable);
+    int open_header;
+    int complete;
+    int first_out[2];
+    longint last_beam_cycle;
+    longint delay[2];
+    open_header = header_position(segment, header_count(segment) - 1);
+    complete = 0;
+    for (int i = segment_start(segment); i < open_header; i++) complete += int'(input_tags[i][31]);
+    for (int o = 0; o < 2; o++) begin
+      first_out[o] = vectors_out[o];
+      delay[o] = -1;
+    end
+
+    hold_input(open_header + 2);
+    start_segment(segment, 0);
+    wait_input_at(open_header + 2, DrainTimeout);
+    last_beam_cycle = taken_cycle[open_header-1];
+    if (clear_enable) begin
+      reg_write_word(Control, 32'h0);
+      expected_enable = 1'b0;
+      no_new_vectors = 1'b1;
+    end
+
+    for (int o = 0; o < 2; o++) begin
+      while (vectors_out[o] < first_out[o] + complete && core_cycle <= last_beam_cycle + LeaveBound)
+        @(negedge core_clk);
+      if (vectors_out[o] < first_out[o] + complete)
+        fail($sformatf("output %0d sent %0d of %0d complete vectors in the %0d cycles after the last beam, with a later vector open",
+                       o, vectors_out[o] - first_out[o], complete, LeaveBound));
+      else
+        delay[o] = last_word_cycle[o][first_out[o]+complete-1] - last_beam_cycle;
+    end
+    if (delay[0] >= 0 && delay[1] >= 0)
+      $display("segment %0d: the last of %0d complete vectors left the outputs %0d and %0d cycles after its last beam",
+               segment, complete, delay[0], delay[1]);
+    expect_status(32'h2, 32'h0, "a vector open at the input");
+
+    // rest of the open vector after the gap
+    while (core_cycle < taken_cycle[open_header+1] + gap) @(negedge core_clk);
+    if (vectors_out[0] > first_out[0] + complete || vectors_out[1] > first_out[1] + complete)
+      fail("an output sent more than the complete vectors while a vector was open");
+    hold_input(-1);
+    wait_input_done(DrainTimeout);
+    wait_outputs_done(DrainTimeout);
+  endtask
+
+  task automatic run_open_vector();
+    setup_case();
+    set_ready(0, 1, 100);
+    set_ready(1, 1, 100);
+    hold_vector_open(0, LongGap, 1'b1);
+    wait_drained();
+
+    no_new_vectors = 1'b0;
+    reg_write_word(Control, 32'h1);
+    expected_enable = 1'b1;
+    hold_vector_open(1, ShortGap, 1'b0);
+    wait_drained();
+  endtask
+
+  // A good header inside an open vector while ENABLE is 0 aborts it and opens nothing
+  task automatic run_disabled_header();
+    int cut;
+    setup_case();
+    set_ready(0, 1, 100);
+    set_ready(1, 1, 100);
+    cut = header_position(0, 1);
+    hold_input(cut);
+    start_segment(0, 0);
+    wait_input_at(cut, 1000);
+
+    reg_write_word(Control, 32'h0);
+    expected_enable = 1'b0;
+    no_new_vectors = 1'b1;
+    repeat (20) @(negedge core_clk);
+    hold_input(-1);
+    wait_input_at(cut + 1, 20);
+    repeat (200) @(negedge core_clk);
+    if (drive_pointer != cut + 1) fail("beam words were taken after the header, with ENABLE at 0");
+    if (input_blocked_run < 190)
+      fail($sformatf("weight_in_ready was high %0d cycles after the header, with ENABLE at 0 and no vector open",
+                     input_blocked_run));
+    expect_input_errors(1, "a good header inside an open vector with ENABLE at 0");
+    expect_status(32'h3, 32'h2, "after a good header aborted the open vector with ENABLE at 0");
+    reg_write_word(CodebookBase, setup_value(CodebookBase));
+    expect_status(FlagMask, 32'h0, "a CODEBOOK write while stopped");
+
+    // the two waiting beams are stray once ENABLE is set
+    no_new_vectors = 1'b0;
+    reg_write_word(Control, 32'h1);
+    expected_enable = 1'b1;
+    wait_input_done(DrainTimeout);
+    wait_outputs_done(DrainTimeout);
+    expect_input_errors(segment_errors(0), "stray beams after ENABLE was set again");
+    wait_drained();
+  endtask
+
+  // Scan shift with vectors in flight, then both resets and the tables again
+  localparam int ScanCycles = 2200;
+
+  task automatic run_scan_shift();
+    int in_flight;
+    setup_case();
+    set_ready(0, 1, 100);
+    set_ready(1, 0, 0);
+    start_segment(0, 0);
+    wait_input_blocked(100, DrainTimeout);
+
+    // rest of segment 0 given up, clocks stopped with output 1 held
+    @(negedge core_clk);
+    drive_end = drive_pointer;
+    repeat (2) @(negedge core_clk);
+    in_flight = outstanding();
+    checking = 1'b0;
+    stop_clocks();
+
+    // shift at 100 MHz
+    scan_en = 1'b1;
+    #(10.0);
+    core_half_ns = 5.0;
+    reg_half_ns = 5.0;
+    clocks_on = 1'b1;
+    repeat (ScanCycles) @(posedge core_clk);
+    stop_clocks();
+    scan_en = 1'b0;
+    $display("scan shift: %0d cycles at 100 MHz, %0d vectors in flight", ScanCycles, in_flight);
+
+    // Both resets, 100 ns after the clocks resume. The bench forgets the vectors in
+    // flight and resumes its checks only once ready has risen, since the outputs
+    // hold shifted data until then.
+    #(10.0);
+    core_half_ns = period_ns / 2.0;
+    reg_half_ns = 2.5;
+    clocks_on = 1'b1;
+    #(100.0);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(40.3);
+    core_rst_n = 1'b1;
+    #(3.1);
+    reg_rst_n = 1'b1;
+    wait_ready(200);
+    for (int o = 0; o < 2; o++) begin
+      flush_output(o);
+      output_reset_state[o] = 0;
+    end
+    hold_pending = '0;
+    vector_open = 1'b0;
+    input_blocked_run = 0;
+    idle_since = $realtime;
+    expected_enable = 1'b1;
+    resets_done++;
+    checking = 1'b1;
+
+    reg_expect(Control, 32'h1, 32'h1, "CONTROL after the scan shift and resets");
+    expect_status(FlagMask | 32'h3, 32'h3, "STATUS after the scan shift and resets");
+    expect_input_errors(0, "INPUT_ERRORS after the scan shift and resets");
+    for (int p = 0; p < 8; p++) reg_expect(MapBase + 16'(p), MapMask, p, "MAP after the scan shift and resets");
+    for (int k = 0; k < 16; k++)
+      reg_expect(CodebookBase + 16'(k), CodebookMask, 32'h0, "CODEBOOK after the scan shift and resets");
+
+    setup_case();
+    set_ready(0, 2, 80);
+    set_ready(1, 1, 100);
+    run_segment(1, 0);
+    wait_drained();
+  endtask
+
   // Case data
   // $readmemh only warns about a missing or short file, and a run on empty data
   // can pass, so every file is counted against the sizes in sizes.hex first.
@@ -1443,7 +1684,7 @@ module expander_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", data_folder)) data_folder = "tests/cases/half_even";
-    for (int stream = 0; stream < 3; stream++) random_state[stream] = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + stream + 1);
+    for (int stream = 0; stream < 5; stream++) random_state[stream] = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + stream + 1);
     reg_phase_ns = 0.13 + 0.07 * (seed % 5);
     errors = 0;
     checking = 1'b0;
@@ -1470,6 +1711,7 @@ module expander_tb;
     words_lost = 0;
     drive_pointer = 0;
     drive_end = 0;
+    drive_limit = -1;
     drive_gap_percent = 0;
     segment_request = -1;
     reset_segment = -1;
@@ -1502,6 +1744,8 @@ module expander_tb;
       "workload", "stalls": watchdog_ns = 60000.0;
       "saturation": watchdog_ns = 120000.0;
       "rounding": watchdog_ns = 110000.0;
+      "open_vector": watchdog_ns = 85000.0;
+      "scan_shift": watchdog_ns = 110000.0;
       default: watchdog_ns = 45000.0;
     endcase
 
@@ -1525,6 +1769,9 @@ module expander_tb;
       "malformed": run_malformed();
       "saturation": run_saturation();
       "rounding": run_rounding();
+      "open_vector": run_open_vector();
+      "disabled_header": run_disabled_header();
+      "scan_shift": run_scan_shift();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
