@@ -74,7 +74,9 @@
       "+test=reg_reset",
       "+test=malformed",
       "+test=saturation",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=open_vector",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -285,7 +285,11 @@ def case_malformed(case):
     """Every kind of malformed word, long runs of aborts, aborts between good vectors.
 
     Segment 0 mixes each kind with good vectors, segment 1 is eight aborted
-    vectors followed by six good ones, segment 2 alternates the two.
+    vectors followed by six good ones, segment 2 alternates the two. In segment
+    3 the bench clears ENABLE inside a four-beam vector and then offers a
+    two-beam header, which aborts the open vector and opens nothing. Its two
+    beams are taken as stray beams once ENABLE is set again, and good vectors
+    follow.
     """
     case.program_bin(7)
     case.stopped_setup(case.random_codebook(), list(range(m.PANELS)))
@@ -319,6 +323,9 @@ def case_malformed(case):
     for number in range(12):
         words += case.aborted_words(7, ("header", "invalid", "bad_header")[number % 3]) + good()
     case.add_segment(words)
+
+    words = case.good_words(4, 7)[:2] + case.good_words(2, 7) + case.random_vectors(4, (7,), counts=(1, 16))
+    case.add_segment(words, disabled=(2,))
 
 
 def case_saturation(case):
@@ -568,26 +575,21 @@ def case_open_vector(case):
 
     The bench stops the input after the first beam of each segment's last
     vector and resumes it much later. Segment 0 is two 16-beam vectors and the
-    open one, segment 1 five vectors of 1 to 16 beams and the open one.
+    open one, segment 1 five vectors of 1 to 16 beams and the open one. In
+    segment 2 a 16-beam and a 4-beam vector come before the open one, whose
+    header then arrives while the first is still being copied, so the reader
+    copies the second from the bank that the open vector fills. The bench
+    resumes the open vector soon, with gaps, so that its beams arrive during
+    that copy. Segment 3 is 40 one-beam vectors, which the bench offers one at a
+    time while it clears ENABLE, each a cycle later than the one before.
     """
     case.program_bin(8)
     case.stopped_setup(case.random_codebook(), case.random_map())
     case.add_segment(case.random_vectors(3, (8,)))
     case.add_segment(case.random_vectors(5, (8,), counts=(1, 16)) + case.random_vectors(1, (8,)))
-
-
-def case_disabled_header(case):
-    """A good header taken inside an open vector while ENABLE is 0.
-
-    Segment 0 opens a four-beam vector and gives it one beam. The bench then
-    clears ENABLE and offers a two-beam header, which aborts the open vector
-    and opens nothing. Its two beams are taken as stray beams once ENABLE is
-    set again, and good vectors follow.
-    """
-    case.program_bin(2)
-    case.stopped_setup(case.random_codebook(), case.random_map())
-    words = case.good_words(4, 2)[:2] + case.good_words(2, 2) + case.random_vectors(4, (2,), counts=(1, 16))
-    case.add_segment(words, disabled=(2,))
+    case.add_segment(case.random_vectors(1, (8,)) + case.random_vectors(1, (8,), counts=(4, 4))
+                     + case.random_vectors(1, (8,)))
+    case.add_segment(case.random_vectors(40, (8,), counts=(1, 1)))
 
 
 def case_scan_shift(case):
@@ -613,7 +615,6 @@ RUNS = {
     "saturation": (case_saturation, 18),
     "rounding": (case_rounding, 19),
     "open_vector": (case_open_vector, 20),
-    "disabled_header": (case_disabled_header, 21),
     "scan_shift": (case_scan_shift, 22),
 }
 
@@ -689,17 +690,22 @@ cases over the run's vectors and stops with an error when one is missing.
 Open vectors and scan
 ---------------------
 
-The ``open_vector`` and ``disabled_header`` runs hold the input part-way
-through a segment, at points that the bench finds from the headers in
-``input.hex``. ``open_vector`` ends each of its two segments with a vector that
-stays open after its first beam, while the complete vectors ahead of it must
-leave the outputs. In ``disabled_header`` a two-beam header cuts a four-beam
-vector short after one beam, and the bench offers it with ``ENABLE`` at 0. The
-generator parses that header as taken while ``ENABLE`` is 0, so it aborts the
-open vector and opens nothing, and its two beams count as malformed once
-``ENABLE`` is set again. The ``scan_shift`` run has one segment before a scan
-shift and one after the recovery, for which the bench plays ``setup.hex``
-again after the resets.
+The ``open_vector`` run and the last segment of ``malformed`` hold the input
+part-way through a segment, at points that the bench finds from the headers in
+``input.hex``. ``open_vector`` ends each of its three segments with a vector
+that stays open after its first beam, while the complete vectors ahead of it
+must leave the outputs. In the third, a 16-beam and a 4-beam vector come
+first, and the open vector resumes after a short hold with gaps between its
+beams, which then arrive while the reader copies the 4-beam vector from the
+same bank. Its fourth segment holds one-beam vectors, each offered a cycle
+later after the start of a write that clears ``ENABLE``, so that one of them
+meets the cycle in which ``ENABLE`` falls. In the last segment of ``malformed``
+a two-beam header cuts a four-beam vector short after one beam, and the bench
+offers it with ``ENABLE`` at 0. The generator parses that header as taken while
+``ENABLE`` is 0, so it aborts the open vector and opens nothing, and its two
+beams count as malformed once ``ENABLE`` is set again. The ``scan_shift`` run
+has one segment before a scan shift and one after the recovery, for which the
+bench plays ``setup.hex`` again after the resets.
 
 To write a single set elsewhere, give the rounding and the folder, for example
 ``python3 model/gen_cases.py --rounding half_even --out build/cases``.

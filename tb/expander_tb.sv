@@ -1408,6 +1408,11 @@ module expander_tb;
     run_segment(2, 25);
     expect_input_errors(segment_errors(2), "aborted vectors between good ones");
     wait_drained();
+
+    set_ready(0, 1, 100);
+    set_ready(1, 1, 100);
+    reg_write_word(InputErrors, 32'h0);
+    disabled_header(3);
   endtask
 
   // Input held part-way through a segment
@@ -1517,17 +1522,67 @@ module expander_tb;
     expected_enable = 1'b1;
     hold_vector_open(1, ShortGap, 1'b0);
     wait_drained();
+
+    for (int hold = 0; hold <= 60; hold += 12) trickle_open_vector(2, hold);
+    enable_edge(3);
+  endtask
+
+  // Each one-beam vector is offered a cycle later after the start of a write that
+  // clears ENABLE, so that one of them meets the cycle in which ENABLE falls. A
+  // header taken then must still open its vector.
+  bit enable_write_done;
+
+  task automatic enable_edge(input int segment);
+    int position;
+    position = segment_start(segment);
+    hold_input(position);
+    start_segment(segment, 0);
+    for (int offset = 0; offset < header_count(segment); offset++) begin
+      enable_write_done = 1'b0;
+      fork
+        begin
+          reg_write_word(Control, 32'h0);
+          enable_write_done = 1'b1;
+        end
+      join_none
+      wait_core_cycles(offset);
+      hold_input(position + 2);
+      wait (enable_write_done);
+      wait_core_cycles(20);
+      reg_write_word(Control, 32'h1);
+      wait_input_at(position + 2, 1000);
+      position += 2;
+    end
+    hold_input(-1);
+    wait_input_done(DrainTimeout);
+    wait_outputs_done(DrainTimeout);
+    expect_input_errors(0, "one-beam vectors offered as ENABLE fell");
+    wait_drained();
+  endtask
+
+  // The open vector resumes with gaps after a short hold, so that its beams arrive
+  // while the vector before it is copied from the same bank.
+  task automatic trickle_open_vector(input int segment, input int hold);
+    int open_header;
+    open_header = header_position(segment, header_count(segment) - 1);
+    hold_input(open_header + 2);
+    start_segment(segment, 0);
+    wait_input_at(open_header + 2, DrainTimeout);
+    repeat (hold) @(negedge core_clk);
+    drive_gap_percent = 70;
+    hold_input(-1);
+    wait_input_done(DrainTimeout);
+    drive_gap_percent = 0;
+    wait_outputs_done(DrainTimeout);
+    wait_drained();
   endtask
 
   // A good header inside an open vector while ENABLE is 0 aborts it and opens nothing
-  task automatic run_disabled_header();
+  task automatic disabled_header(input int segment);
     int cut;
-    setup_case();
-    set_ready(0, 1, 100);
-    set_ready(1, 1, 100);
-    cut = header_position(0, 1);
+    cut = header_position(segment, 1);
     hold_input(cut);
-    start_segment(0, 0);
+    start_segment(segment, 0);
     wait_input_at(cut, 1000);
 
     reg_write_word(Control, 32'h0);
@@ -1552,7 +1607,7 @@ module expander_tb;
     expected_enable = 1'b1;
     wait_input_done(DrainTimeout);
     wait_outputs_done(DrainTimeout);
-    expect_input_errors(segment_errors(0), "stray beams after ENABLE was set again");
+    expect_input_errors(segment_errors(segment), "stray beams after ENABLE was set again");
     wait_drained();
   endtask
 
@@ -1770,7 +1825,6 @@ module expander_tb;
       "saturation": run_saturation();
       "rounding": run_rounding();
       "open_vector": run_open_vector();
-      "disabled_header": run_disabled_header();
       "scan_shift": run_scan_shift();
       default: fail({"unknown test ", test_name});
     endcase
