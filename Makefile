@@ -102,6 +102,19 @@ clock-expander: $(BUILD)/expander/clock.stamp
 route-expander: $(BUILD)/expander/route.stamp
 final-expander: $(BUILD)/expander/6_final.gds
 
+# Routed pictures of both levels, and the top's floorplan with its units coloured by
+# their placed fences
+.PHONY: picture-routed-panel picture-routed-expander picture-floorplan-expander
+picture-routed-panel: $(BUILD)/panel/final.stamp
+picture-routed-expander: $(BUILD)/expander/route.stamp
+picture-routed-panel picture-routed-expander: picture-routed-%:
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(CURDIR)/$(BUILD)/$* WIDTH=$(if $(filter panel,$*),900,1200) \
+	  openroad -exit -no_init scripts/routed_picture.tcl
+
+picture-floorplan-expander: $(BUILD)/expander/route.stamp
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(CURDIR)/$(BUILD)/expander PLACED_DEF=$(CURDIR)/$(BUILD)/expander/3_place.def \
+	  openroad -exit -no_init scripts/floorplan_picture.tcl
+
 # Flat checks of both levels
 # Each session reads the final netlists and parasitics of both levels at one corner:
 # timing in each mode at the slow and the fast corner, the clock at every corner.
