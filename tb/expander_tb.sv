@@ -1457,9 +1457,11 @@ module expander_tb;
   endtask
 
   // Complete vectors leave the outputs while a later vector stays open
-  // LeaveBound counts the cycles from the last beam of the last complete vector to
-  // its last output word, and the gaps are the cycles the open vector is held.
-  localparam int LeaveBound = 1000;
+  // A vector taken in full must have left both outputs within LeaveBase cycles of
+  // its last beam, and LeaveStep more for each vector ahead of it that has not yet
+  // left. The gaps are the cycles the open vector is held.
+  localparam int LeaveBase = 250;
+  localparam int LeaveStep = 64;
   localparam int LongGap = 20000;
   localparam int ShortGap = 5000;
 
@@ -1469,6 +1471,7 @@ module expander_tb;
     int first_out[2];
     longint last_beam_cycle;
     longint delay[2];
+    int leave_bound;
     open_header = header_position(segment, header_count(segment) - 1);
     complete = 0;
     for (int i = segment_start(segment); i < open_header; i++) complete += int'(input_tags[i][31]);
@@ -1487,12 +1490,14 @@ module expander_tb;
       no_new_vectors = 1'b1;
     end
 
+    // The segment starts on a drained block, so at most complete - 1 vectors are ahead.
+    leave_bound = LeaveBase + LeaveStep * (complete - 1);
     for (int o = 0; o < 2; o++) begin
-      while (vectors_out[o] < first_out[o] + complete && core_cycle <= last_beam_cycle + LeaveBound)
+      while (vectors_out[o] < first_out[o] + complete && core_cycle <= last_beam_cycle + leave_bound)
         @(negedge core_clk);
       if (vectors_out[o] < first_out[o] + complete)
         fail($sformatf("output %0d sent %0d of %0d complete vectors in the %0d cycles after the last beam, with a later vector open",
-                       o, vectors_out[o] - first_out[o], complete, LeaveBound));
+                       o, vectors_out[o] - first_out[o], complete, leave_bound));
       else
         delay[o] = last_word_cycle[o][first_out[o]+complete-1] - last_beam_cycle;
     end
