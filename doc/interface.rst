@@ -174,7 +174,8 @@ vectors in any order leaves the expander ready for the next good vector.
 
 A good header that arrives while a vector is still open aborts the open vector
 and adds one to ``INPUT_ERRORS``. It then opens its own vector as usual if
-``ENABLE`` is 1, and opens nothing if ``ENABLE`` is 0. The aborted vector's beam
+``ENABLE`` is 1, and opens nothing if ``ENABLE`` is 0, in which case
+``weight_in_ready`` falls behind it as between vectors. The aborted vector's beam
 slot serves the new one, so this header never waits for a free slot.
 
 Flow control
@@ -186,6 +187,12 @@ while the expander is enabled (``CONTROL.ENABLE``) and every panel has a free
 beam slot. A word that is not part of an open vector is taken under the same
 condition, whether it is a good header or malformed. The input holds at least
 four vectors ahead of the outputs.
+
+A vector taken in full leaves both outputs whatever the input does after it. A
+later vector that stays open, or a gap in the input, does not hold it back.
+While both readys are high, its last word has left each output within 250
+cycles of its last beam, plus 64 cycles for each vector taken before it that
+has not yet left.
 
 Expansion
 ---------

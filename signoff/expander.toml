@@ -1,3 +1,5 @@
+# The locked power goal, named for the release that added the SRAM clock gating,
+# includes the level's own limits.
 include = "signoff/expander_power_eco.limits.toml"
 design = "design.json"
 

@@ -1,3 +1,5 @@
+# The locked power goal, named for the release that added the SRAM clock gating,
+# includes the level's own limits.
 include = "signoff/panel_power_eco.limits.toml"
 design = "designs/panel.json"
 
