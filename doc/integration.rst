@@ -8,22 +8,13 @@ its east side. Its behaviour at the ports is given in the *Launceston-BWE
 interface* specification, and its floorplan and budgets in the *Launceston-BWE
 design plan*.
 
-Figures from the layout name the run that made them. The run ``handoff-eco``
-is ``make handoff`` on the databases of the rounding ECO at commit ``f86c364``,
-the layouts handed off at release 1.0. The hand-off folder of release 1.0 (run
-``make-signoff-3`` at commit ``a1878eb``) matches it file by file, apart from
-the two GDS streams, which carry the time they were written, and the folder's
-README, which names the commit. The ECO keeps the outline, the pins and the
-supply straps of the frozen layouts.
-
-Release 1.1 hands off the databases of the power ECO, which puts a clock gate in
-front of each SRAM of the panel (the design plan, section *Release 1.1: SRAM
-clock gating*). The block keeps the outline and the pins of release 1.0, the
-panel keeps every placed cell, and the behaviour at the ports is unchanged. In
-the panel's views the clock pin and the timing arcs change only by the gating,
-whose budget keeps each SRAM clock pin within 5 ps of its release 1.0 arrival.
-The top is closed again flat with the new panel views. Figures in these notes
-are those of release 1.0 where no release 1.1 figure is given.
+Release 1.2, handed off here, lays both levels out anew from RTL that holds
+the round-half-to-even rounding and the SRAM clock gates, which releases 1.0
+and 1.1 had added as ECOs. It keeps the outlines, the pins, the floorplan and
+the supply grid of those releases. Figures from the layout name the run that
+made them. Those of run ``make-signoff-6`` are of release 1.2, and figures of
+earlier runs, kept where this release gives none, are of the layouts of
+release 1.0 or 1.1.
 
 Ports and pin sides
 -------------------
@@ -118,24 +109,21 @@ measured from the pin with no driver on it, is:
      - ``core_clk`` mean arrival (ps)
      - ``reg_clk`` mean arrival (ps)
    * - SS
-     - 383.1
-     - 57.6
+     - 393.4
+     - 57.1
    * - TT
-     - 293.7
-     - 44.5
+     - 301.3
+     - 44.2
    * - FF
-     - 242.7
-     - 37.2
+     - 249.1
+     - 37.1
 
 These are the arrivals that the port budgets count from (run
-``handoff-eco``). A chip register that exchanges data with the block should
+``make-signoff-6``). A chip register that exchanges data with the block should
 see the clock at about its pin arrival plus this mean. Inside the block the mean
-arrival at the panel clock pins is 234.0 to 236.2 ps at SS, and the panels add a
-mean of 127.0 ps of their own. The budgets file of the hand-off lists both for
-every corner. At release 1.1 the gates load two tap nets of each panel's tree,
-and the panels add a mean of 128.8 ps at SS, 97.2 ps at TT and 80.0 ps at FF,
-with the block's registers at 383.2, 293.7 and 242.7 ps (run
-``make-signoff-4``).
+arrival at the panel clock pins is 233.8 to 236.3 ps at SS, and the panels add a
+mean of 145.3 ps of their own at SS, 110.0 ps at TT and 90.3 ps at FF. The
+budgets file of the hand-off lists both for every corner.
 
 Resets
 ------
@@ -234,6 +222,8 @@ chain.
 The SRAMs are in no chain either, but their chip enables come from scan flops,
 and shifting can write them. After a scan test, software must write the
 calibration tables again (the interface specification, section *Scan shift*).
+In simulation the design's own assertions are off while ``scan_en`` is high, and
+they start again after the next core reset of at least 16 cycles.
 
 Power
 -----
@@ -245,22 +235,20 @@ the spine cells, and 1.0% inside each panel from its M6 pins. The chip grid's
 own drop up to the M9 pins is outside this budget. Signals use M1 to M7, and M8
 and M9 carry the block's power, so chip signals are not routed across the
 block. The power and drop figures come from the workload run of the testbench.
-At release 1.0 the block draws 138.35 mW there (run ``make-signoff-3``), and
-the drop rests on the SRAMs' own Liberty power, which is higher than the
-specification's estimates of 2.0 mW for each 256x34 or 128x64 and 1.0 mW for
-each 64x28 (64 mW for all 40 macros, estimate). Release 1.1 clocks each SRAM
-only when it is accessed, which brings the block to 31.27 mW at the workload run
-against a goal of 70.0 mW (run ``make-signoff-5``). Its SRAMs then draw less
-than the estimates, so its drop is checked both at the workload's power (0.26%
-in the top, 0.14% in a panel) and with the estimates added to each SRAM (0.81%
-and 0.29%, with the block at 95.27 mW).
+Each SRAM is clocked only when it is accessed, and the block draws 31.48 mW at
+the workload run against a goal of 70.0 mW (run ``make-signoff-6``). The SRAMs
+then draw less than the specification's estimates of 2.0 mW for each 256x34 or
+128x64 and 1.0 mW for each 64x28 (64 mW for all 40 macros, estimate), so the
+drop is checked both at the workload's power (0.29% in the top, 0.13% in a
+panel) and with the estimates added to each SRAM (0.82% and 0.29%, with the
+block at 95.48 mW).
 
 Most of the workload run is register setup. Under sustained traffic, one vector
-in 64 cycles, the block draws 114.9 mW and a panel 13.69 mW (run
-``power-traffic``, over 31 vectors of that run), above the goals of 70.0 and
+in 64 cycles, the block draws 114.6 mW and a panel 13.62 mW (run
+``make-signoff-6``, over 31 vectors of that run), above the goals of 70.0 and
 8.0 mW, which are stated for the whole run. Plan the supply and the thermal
-budget on the full-rate figure. The drop at that power is 0.98% in the top and
-0.19% in a panel.
+budget on the full-rate figure. The drop at that power is 0.97% in the top and
+0.18% in a panel.
 
 M8 and M9 hookup
 ~~~~~~~~~~~~~~~~
@@ -357,27 +345,21 @@ which is the check we have that the views model a boundary faithfully:
 The views and the flat figures both come from run ``handoff-eco``, the flat
 figures from its flat timing reports. The smallest hold slack at the panel
 boundary is 36.0 ps, from panel to spine at FF, with the 8 ps of hold
-uncertainty already counted. With the gated panels' views of release 1.1 the
-budgets file gives +174.7 and +66.9 ps of hold into the panels at SS and FF,
-and +79.9 and +38.5 ps out of them (run ``make-signoff-4``). The comparison
-with flat timing was not repeated for release 1.1; the flat check of that run
-finds +8.2 ps of hold at FF over the whole design.
+uncertainty already counted. For release 1.2 the budgets file gives +174.0
+and +70.0 ps of hold into the panels at SS and FF, and +77.5 and +37.9 ps out
+of them (run ``make-signoff-6``). The comparison with flat timing was not
+repeated for release 1.2; its flat check finds +5.2 ps of hold at FF over the
+whole design.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff``. At release 1.1 it
-reads the routed databases of the power ECO in ``build/power/panel`` and
-``build/power/expander`` and the flat timing logs of the same netlists. Release
-1.0 was written from the rounding ECO's databases in ``build/eco/panel`` and
-``build/eco/expander``. ``HANDOFF_PANEL``, ``HANDOFF_TOP`` and ``HANDOFF_FLAT``
-name other sources, for example::
-
-    make handoff HANDOFF_PANEL=build/eco/panel HANDOFF_TOP=build/eco/expander
-
-for release 1.0, or ``build/panel`` and ``build/expander`` for the frozen
-design. The target reads the databases as they stand and rebuilds none of them. The folder's ``README.rst`` lists every file with its
-size, checksum and source, and the commit it was written at.
+``make handoff`` writes every view into ``build/handoff`` from the routed
+databases in ``build/panel`` and ``build/expander`` and the flat timing logs of
+the same netlists. ``HANDOFF_PANEL``, ``HANDOFF_TOP`` and ``HANDOFF_FLAT`` name
+other sources. The target reads the databases as they stand and rebuilds none
+of them. The folder's ``README.rst`` lists every file with its size, checksum
+and source, and the commit it was written at.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +381,7 @@ size, checksum and source, and the commit it was written at.
        The panel's views are the ones that the top was closed with.
    * - Netlist
      - ``netlist/expander.v``, ``netlist/panel.v``
-     - Verilog after the ECO with the scan chains stitched. The top instances
+     - Verilog with the scan chains stitched. The top instances
        the panel eight times. For LVS, gate simulation and flat timing.
    * - SPEF
      - ``spef/expander_ss.spef`` and the other corners, the same for the panel
@@ -441,162 +423,111 @@ Known limits
 Verification status
 -------------------
 
-Release 1.1 is the design handed off. It was cut at ``c299aaa`` and signed
-off in run ``make-signoff-4``, and its release bars passed in run
-``release-1.1`` (``runs/release_1.1/``). The commits after it change no layout.
-They add the full-rate power variants with their check (``runs/power.rst``),
-the parallel CI, and a testbench that samples the design's outputs and drives
-its inputs at the falling clock edge and stops on missing case data
-(``d1b86c7``, ``runs/testbench.rst``). With that bench every configuration was
-signed off again in run ``make-signoff-5``, one uninterrupted ``make signoff``
-from a clean checkout of ``b111e9e`` followed by ``make release``
-(``runs/make_signoff.rst``). Its six final DEFs are byte-identical to
-``make-signoff-4``'s, and the figures below come from it unless another run is
-named. The change of release 1.1 is recorded in ``runs/power_eco.rst``.
+Release 1.2 is the design handed off. Its sources are commit ``c44a177``, and
+run ``make-signoff-6`` built both levels from them in a clean checkout, signed
+them off and passed the release bars (``runs/make_signoff.rst``). The figures
+below come from that run unless another is named. The three faults it mends,
+and the runs that show them, are recorded in ``runs/release_1.2.rst``.
 
-RTL freeze is declared at commit ``f7ddbee``. One change followed it, for a
-failing report: commit ``939434a`` starts the panels' assertions only after a
-full-length reset, and left the netlists and layouts the same. Both late
-changes are ECOs, patches applied to copies (``eco/`` for the rounding change,
-``eco/power/`` for the clock gating), so the frozen RTL and scripts still
-rebuild the frozen databases and release 1.0 still rebuilds unchanged. The
-outlines fixed at the freeze are the panel die of 97.362 x 97.200 um
-(9,463.6 um2, core 95.202 x 95.040 um) and the top die of 428.976 x 223.560 um
-(95,902 um2, 1.92:1), and both are locked as die-area goals.
-
-The figures of both releases:
+RTL freeze was declared at commit ``f7ddbee``, and the outlines fixed then are
+the panel die of 97.362 x 97.200 um (9,463.6 um2, core 95.202 x 95.040 um) and
+the top die of 428.976 x 223.560 um (95,902 um2, 1.92:1). Both are locked as
+die-area goals and kept by release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 30 30
+   :widths: 30 20 50
 
    * - Target
      - Limit
-     - Release 1.1 (make-signoff-5)
-     - Release 1.0 (make-signoff-3)
+     - Release 1.2 (make-signoff-6)
    * - Power at the workload run
      - 8.0 mW a panel, 70.0 mW the block
-     - 3.40 mW a panel, 31.3 mW the block (estimates: typical-only SRAM views,
-       zero-delay activity)
-     - 16.78 mW, 138.4 mW (no goal); 16.72 mW and 137.8 mW with the bench of
-       ``d1b86c7`` (make-signoff-5)
+     - 3.41 mW a panel, 31.48 mW the block (estimates: typical-only SRAM
+       views, zero-delay activity)
    * - Power at full rate, over the workload run's steady traffic
      - the same goals (stated for the whole run)
-     - missed: 13.69 mW a panel, 114.9 mW the block (``runs/power.rst``),
-       listed in ``signoff/pending``
-     - not measured
+     - missed: 13.62 mW a panel, 114.6 mW the block, listed in
+       ``signoff/pending``
    * - core_clk at SS, 0.63 V, 100 C
      - 1.0 GHz
-     - sign-off: panel +23.9 ps setup, +7.6 ps hold; top +146.6 ps, +9.7 ps;
-       flat +17.8 ps setup (SS), +8.2 ps hold (FF)
-     - panel +23.9 / +9.4 ps, top +146.6 / +9.7 ps, flat +17.8 / +6.9 ps
+     - sign-off: panel +30.3 ps setup, +9.3 ps hold; top +110.7 ps,
+       +5.0 ps; flat +22.9 ps setup (SS), +5.2 ps hold (FF)
    * - reg_clk
      - 200 MHz
      - met (flat, both modes)
-     - met
    * - Scan shift
      - 100 MHz
-     - flat in ``shift``: setup +816.5 ps, hold +8.2 ps
-     - +816.5 / +6.9 ps
+     - flat in ``shift``: setup +826.0 ps, hold +5.2 ps
    * - Throughput
      - 64 cycles a vector
      - 64 (``FIGURE cycles_per_vector``)
-     - 64
+   * - A vector taken in full leaves
+     - 250 cycles from its last beam, and 64 more for each vector ahead
+     - 226 cycles with one vector ahead, 384 with four (``open_vector``)
    * - Output-bank read to block output
      - 5 cycles
      - 4 cycles for the first weight of a word, 5 for the second
-       (``make check-latency-power``)
-     - the same (``check-latency-eco``)
+       (``make check-latency``)
    * - Insertion delay, flat
      - 595 ps
-     - 423.8 ps at SS, 323.0 at TT, 269.4 at FF
-     - 423.7, 323.1, 268.5 ps
+     - 433.6 ps at SS, 334.1 at TT, 278.4 at FF
    * - Skew, flat across both levels
      - 100 ps
-     - 85.4 ps at SS, 61.5 at TT, 51.2 at FF
-     - 85.4, 61.7, 50.8 ps
-   * - SRAM clock pins against release 1.0
-     - within 5 ps at SS, TT and FF
-     - -4.6 to +2.2 ps over all 40 pins and corners (``make check-sram-clock``)
-     - (reference)
+     - 87.8 ps at SS, 67.7 at TT, 57.4 at FF
    * - SLVT share
      - 28% per level
-     - panel 10.0%, top 8.5% (final netlists)
-     - the same
+     - panel 10.2%, top 9.6% (final netlists)
    * - Static IR drop
      - 1.0% panel, 2.0% top, 3% together
-     - at the workload: panel 0.14%, top 0.26%, together 0.40%; with the
-       specification's SRAM estimates added: panel 0.29%, top
-       0.81%, together 1.10%
-     - 0.69%, 1.20%, 1.89%; 0.69%, 1.19%, 1.88% with the bench of ``d1b86c7``
+     - at the workload: 0.13, 0.29, 0.41%; with the specification's SRAM estimates
+       added: 0.29, 0.82, 1.10%; at full rate 0.18, 0.97, 1.15% (panel, top, together)
    * - Cells
      - about 26,000 a panel, 14,000 top
-     - 23,462 a panel placed, top 11,861 placed, 199,557 over both levels
-       against about 222,000 (``doc/plan.rst``, Measured sizes)
-     - 23,452 a panel, 11,861 top
-   * - ECO changed area
-     - under 2% of the panel
-     - 10 cells, 1.66 um2: 0.04% (``make check-power-area``)
-     - 26.21 um2, 0.71%
+     - 23,479 a panel placed, top 12,355 placed, 200,187 over both
+       levels against about 222,000 (``doc/plan.rst``, Measured sizes)
 
-What is closed: the specification with the rounding rule and the SRAM clock
-gating, the reference model and the self-checking bench (nine runs on the frozen
-design, ten on the ECO designs, 64 cycles a vector), coverage of 99.1% of lines
-and 97.2% of branches at the top of release 1.1, mutants (48 of 50 caught at the
-top and 48 of 50 at the panel on the gated RTL, 47 of 50 in each draw of release
-1.0, ``runs/mutants.rst``), the RTL of both
-levels with LANES = 5, constraints for both modes, scan in both levels with a
-shift simulation through every chain, both levels through routing, GDS and
-whole sign-off, the top's own clock trunk, the top's power grid, the rounding
-ECO and the SRAM clock-gating ECO with their own sign-off, the drop on the
-basis of the specification's SRAM estimates, the hand-off views, the project's
-flat timing, clock, SRAM clock, latency, four-state, floorplan, Vt, summed IR
-and ECO area checks, and release 1.0.
+What is closed: the specification with the rounding rule, the SRAM clock gating
+and the bound on a complete vector's exit, the reference model and the
+self-checking bench (twelve runs, 64 cycles a vector), coverage of 99.8% of
+lines and 97.5% of branches in the panel and 99.1% and 97.3% at the top, mutants
+(47 of 50 caught in the panel and 48 of 50 at the top, ``runs/mutants.rst``),
+the RTL of both levels with LANES = 5, constraints for both modes, scan in both
+levels with a shift simulation through every chain, both levels through
+routing, GDS and whole sign-off, the top's own clock trunk and power grid, the
+drop on the basis of the specification's SRAM estimates, the hand-off views,
+and the project's flat timing, clock, latency, four-state, floorplan, Vt and
+summed IR checks.
 
 What is open: one row of ``signoff/pending``. At full rate, over the steady
 traffic of the workload run (31 vectors, one in 64 cycles), a panel draws
-13.69 mW against the goal of 8.0 mW and the block 114.9 mW against 70.0 mW (runs
-``power-traffic`` and ``make-signoff-5``, ``runs/power.rst``). The SRAMs draw 3.19 mW of a panel's
-figure, as planned; the rest is the datapath, which switches in every cycle at
-full rate and which the SRAM clock gating does not reach (the five MAC lanes
-alone draw 6.8 mW). The goals are stated for the whole workload run, and are
-met there; the full-rate miss is listed against ``panel_power_eco_traffic``,
-the variant that measures it, and lowering it would need a change to the
-datapath. With the row in place the panel variant's sign-off ends SIGNOFF
-OPEN (29 passed, goals open); the top's variant runs only power and drop, so
-its figure is not judged by sign-off. The drop at full rate is 0.19% panel, 0.98%
-top, 1.17% together.
+13.62 mW against the goal of 8.0 mW and the block 114.6 mW against 70.0 mW
+(run ``make-signoff-6``, ``runs/power.rst`` for the cause). The SRAMs are gated
+as planned, and the rest is the datapath, which switches in every cycle at full
+rate. The goals are stated for the whole workload run, and are met there. The
+miss is listed against ``panel_traffic``, the variant that measures it, which
+therefore ends SIGNOFF OPEN (27 passed, goals open). The top's variant runs
+only power and drop, so its figure is not judged by sign-off.
 
 What was not checked in full, or is weak:
 
-* Equivalence of the panel is not a full proof register by register. For each
-  panel configuration (``panel``, ``panel_eco``, ``panel_power_eco``) sign-off's
-  ``rtl`` check notes that 501 of its 12,785 compare points (12,790 with the
-  gates), ``u_calibrate.k_i_high[10]`` and others in the calibration multiplier,
-  rest on 20,000 random cycles. Nothing proves those points one by one. The
-  project's own equivalence run (``make equiv-panel``, and its copies in
-  ``build/eco/panel/equiv`` and ``build/power/panel/equiv``, all in run
-  ``make-signoff-5``) proves each synthesized netlist equal to its RTL at the
+* Equivalence of the panel is not a full proof register by register. Sign-off's
+  ``rtl`` check notes that 501 of 12,799 of the panel's compare points rest on
+  20,000 random cycles. The project's own equivalence run (``make
+  equiv-panel``) proves the synthesized netlist equal to its RTL at the
   panel's outputs and SRAM pins, with ``scan_en`` held at 0 and the registers
-  left unpaired, and sign-off's ``equiv`` check proves each final netlist equal
-  to its synthesized one, so what those registers feed is proved at the pins.
+  left unpaired, and sign-off's ``equiv`` check proves the final netlist equal
+  to the synthesized one.
 * The power figures are estimates: the SRAMs have typical-only views and the
   activity comes from a zero-delay simulation of the workload run. The whole
-  run's 3.40 mW a panel is mostly register setup, with the datapath idle; the
-  plan's 6.0 mW counted the SRAMs at full rate but the rest at that average,
-  which the full-rate figure above shows to be far too low.
-* The sign-off's DRC reads a sample of the windows of each die: 36 of the
-  panel's 100 and 198 of the top's 989 a run. For release 1.1, six draws of the
-  panel and three of the top found no violation (runs ``release-1.1`` and
-  ``drc-draws``), but which windows the draws share is not known, so no
-  figure of coverage can be given.
-* The top ECO configurations have no ``[frozen]`` table: the top needed no
-  repair after either ECO, its DEF is byte-identical to the closed top's, and
-  sign-off refuses to compare a layout with an identical start.
-  ``make check-eco-top-frozen`` and ``check-power-top-frozen`` hold outline,
-  pins, pin order and panel placement in its place.
-* The mutant survivors of each draw (three in each of release 1.0, two in each
-  of release 1.1) were argued, not proved, equivalent.
+  run's figure is mostly register setup, with the datapath idle.
+* The sign-off's DRC reads a sample of the windows of each die, so no figure
+  of coverage can be given.
+* The mutant survivors (8, 105 and 108 in the panel, 17 and 19 at the top) were argued, not proved, equivalent
+  (``runs/mutants.rst``).
+* ``scan_shift`` fails on release 1.1 through the design's own assertion, and
+  only the output buffer's check was provoked, so the arming half of that mend
+  is shown only not to fire (``runs/release_1.2.rst``).
 * Both levels are below the planned cell counts, for the reasons that
   ``doc/plan.rst`` gives under Measured sizes.
 
@@ -622,15 +553,15 @@ Folder                        Contents
 ``flow/``                     layout scripts by level and stage
 ``scripts/``                  own checks: floorplan, scan, flat timing and clock
 ``signoff/``                  sign-off configuration, locked limits, pending list
-``eco/``                      the late changes as patches to copies
-                              (``eco/power/``: SRAM clock gating)
-``mk/``                       make rules of the ECOs and the hand-off views
+``eco/``                      the ECOs of releases 1.0 and 1.1, outside the
+                              build (``eco/README.rst``)
+``mk/``                       make rules of the hand-off views
 ``runs/``                     table of runs and their records
 ``tools/``                    everything tied to the tools in use (its ``README.rst``)
 ============================  ====================================================
 
 ``make ci`` is the test command, and ``.ci/run`` installs what it needs and
-calls it. Its 21 steps run in four chains side by side
+calls it. Its 15 steps run in four chains side by side
 (``scripts/ci_steps.sh``), each on cores of its own, so that no chain starves
 another's proofs or simulations:
 
@@ -650,16 +581,11 @@ another's proofs or simulations:
      - the same at the panel
    * - ``sources``
      - 2
-     - the model's unit tests, the latency and four-state checks, the ECO
-       copy and its bench (``--only lock,design,bench`` on
-       ``signoff/panel_eco.toml``), the power copy and its bench
-       (``signoff/panel_power_eco.toml``), the latency check of the gated
-       copy, the SRAM clock comparison on its cases in
-       ``tests/cases/sram_clock`` (one of which must fail), and the traffic
-       window of the power variants with its bad cases in
-       ``tests/cases/traffic_window`` (``make check-traffic-window``), and
-       the register accesses of the workload run in both simulators with the
-       bad case in ``tests/cases/reg_access`` (``make check-reg-access``)
+     - the model's unit tests, the latency and four-state checks, the traffic
+       window of the full-rate variants with its bad cases in
+       ``tests/cases/traffic_window`` (``make check-traffic-window``), and the
+       register accesses of the workload run in both simulators with the bad
+       case in ``tests/cases/reg_access`` (``make check-reg-access``)
    * - ``layout``
      - 4
      - synthesis and placement of the panel, the floorplan check,
@@ -678,57 +604,45 @@ early runs write to ``build/signoff/panel_early`` and
 that fails, or leaves no result, is counted as failed, and the run ends with a
 line ``N passed, N failed``.
 
-``make signoff`` builds both levels from a clean checkout to GDS, makes the
-rounding ECO and then the SRAM clock-gating ECO on both (``make eco-panel
-eco-expander power-panel power-expander``), and runs the whole sign-off of
-``panel_power_eco``, its drop variant ``panel_power_eco_ir`` and
-``expander_power_eco``, the power and drop checks of ``expander_power_eco_ir``,
-and the project's own checks of release 1.1 (release 1.0's DEFs rebuilt
-unchanged, ECO area, top frozen, SRAM clock pins, flat timing, flat clock, scan
-shift, Vt share, summed IR drop on both bases, latency, four-state). It then
-writes the hand-off folder ``build/handoff`` from the release 1.1 databases
-(``make handoff``: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per
-mode, the panel's budgets and the flat timing reports, listed under Hand-off
-views above), and last runs the whole sign-off and own checks of
-release 1.0 and of the frozen design, as before. ``make release`` then runs the
-release bars on the two configurations of release 1.1.
-
-For release 1.0, ``make handoff HANDOFF_PANEL=build/eco/panel
-HANDOFF_TOP=build/eco/expander`` writes its hand-off folder.
+``make signoff`` builds both levels from a clean checkout to GDS and runs the
+whole sign-off of ``panel``, its drop variant ``panel_ir`` and ``expander``, the
+power and drop checks of ``expander_ir``, the traffic window and register
+access checks, the whole sign-off of the full-rate variant ``panel_traffic`` and
+the power and drop checks of ``expander_traffic``. It then runs the project's
+own checks (flat timing, flat clock, scan shift, Vt share, summed IR drop on
+both bases, latency, four-state, floorplan of both levels, equivalence of the
+panel) and writes the hand-off folder ``build/handoff`` (``make handoff``: GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, the panel's
+budgets and the flat timing reports, listed under Hand-off views above).
+``make release`` then runs the release bars on ``panel`` and ``expander``.
 
 Other targets: ``make synth-panel``, ``place-panel``, ``clock-panel``,
 ``route-panel``, ``final-panel``, ``abstract-panel``, and the same stages of the
 top (``...-expander``), ``check-floorplan-panel``, ``check-floorplan-expander``,
 ``check-flat-timing``, ``check-clock``, ``check-scan``, ``check-vt``,
-``check-latency``, ``check-four-state``, ``equiv-panel``,
-``equiv-placed-panel``; for the rounding ECO ``eco-source``, ``eco-panel``,
-``eco-expander``, ``check-eco-area``, ``check-eco-top-frozen`` and the
-``...-eco`` variants of the flat, clock, scan, Vt, IR, latency and four-state
-checks; for the clock-gating ECO ``power-source``, ``power-panel``,
-``power-expander``, ``check-power-area``, ``check-power-top-frozen``,
-``check-sram-clock``, ``check-release-1.0``, the ``...-power`` variants of
-the same checks, ``check-traffic-window`` and ``power-traffic`` (the full-rate
-power variants, after ``make signoff``); then ``handoff``, ``release`` and the routed pictures
-``picture-routed-panel`` and ``picture-routed-expander`` (of release 1.0, whose
-layout differs from 1.1 by the ten cells of the gating).
+``check-ir-total``, ``check-latency``, ``check-four-state``,
+``check-traffic-window``, ``check-reg-access``, ``equiv-panel``,
+``equiv-placed-panel``, ``handoff``, ``release``, and the pictures
+``picture-panel``, ``picture-expander`` (placed), ``picture-routed-panel``,
+``picture-routed-expander`` and ``picture-floorplan-expander`` (routed). The
+ECO targets of releases 1.0 and 1.1 run at commit ``bb436f2``
+(``eco/README.rst``).
 
 Layout pictures
 ~~~~~~~~~~~~~~~
 
-``doc/images/expander_placed.png`` shows the placed top level (run ``column-captures``), with the
-spine's units coloured. ``doc/images/panel_placed.png`` shows a placed panel.
-Both are made by ``make picture-expander picture-panel``
-(``scripts/layout_picture.tcl``) and copied into ``doc/images``. The routed
-layouts of release 1.0, with every metal and the supply straps, are in
-``doc/images/expander_routed.png`` (the top, each panel drawn by its abstract
-under the M6 to M9 grid) and ``doc/images/panel_routed.png``, from run
-``make-signoff-3`` (``make picture-routed-expander picture-routed-panel``,
-``scripts/routed_picture.tcl``). Release 1.1 keeps the top's final DEF and the
-panel's abstract byte for byte, so the top picture is also that of release
-1.1, and its panel differs only by the ten cells of the gating.
-``doc/images/expander_floorplan.png``, in the README, draws the routed top of
-run ``make-signoff-5`` at 480 pixels so that its floorplan reads: the panels by
-their abstracts with their names, the spine's units coloured as in the placed
-picture (each cell takes the unit of its fence in the placed design), the pin
-groups marked on the die edges, and the wiring dimmed (``make
-picture-floorplan-expander``, ``scripts/floorplan_picture.tcl``).
+``doc/images/expander_placed.png`` shows the placed top level (run
+``column-captures``), with the spine's units coloured, and
+``doc/images/panel_placed.png`` a placed panel, both from ``make
+picture-expander picture-panel`` (``scripts/layout_picture.tcl``) on the
+layouts of release 1.0. The routed layouts of release 1.2, with every metal and
+the supply straps, are in ``doc/images/expander_routed.png`` (the top, each
+panel drawn by its abstract under the M6 to M9 grid) and
+``doc/images/panel_routed.png``, from run ``make-signoff-6`` (``make
+picture-routed-expander picture-routed-panel``, ``scripts/routed_picture.tcl``).
+``doc/images/expander_floorplan.png``, in the README, draws the same routed top
+at 480 pixels so that its floorplan reads: the panels by their abstracts with
+their names, the spine's units coloured as in the placed picture (each cell
+takes the unit of its fence in the placed design), the pin groups marked on the
+die edges, and the wiring dimmed (``make picture-floorplan-expander``,
+``scripts/floorplan_picture.tcl``).

@@ -480,10 +480,9 @@ calibration tables are therefore not kept across scan shift, and software must
 write every entry it uses again afterwards, as after power-up. The beam buffers
 and output banks hold only vectors in flight.
 
-From release 1.1 each memory is clocked only in cycles in which it is read or
-written, in scan shift as in functional operation. No memory is accessed while
-the core domain is in reset, so the memory clocks stop for the whole reset. The
-behaviour at the ports is the same as at release 1.0.
+Each memory is clocked only in cycles in which it is read or written, in scan
+shift as in functional operation. No memory is accessed while the core domain is
+in reset, so the memory clocks stop for the whole reset.
 
 Late change: rounding
 ---------------------

@@ -186,7 +186,8 @@ of about 222,000. With the column captures over their columns the top places
 11,861, and the rounding ECO adds 214 cells to each panel, so the design as
 handed off holds 8 x 23,452 + 11,861 = 199,477 placed cells (run
 ``make-signoff-2``). The 10% shortfall comes from the top, and no logic was
-added to close it.
+added to close it. Release 1.2, laid out anew, places 8 x 23,479 +
+12,355 = 200,187 cells (run ``make-signoff-6``).
 
 Memories
 --------
@@ -663,8 +664,8 @@ no chain ends on the first stage of a synchronizer. ``scan_en`` reaches the
 scan flops through a buffer tree and not through a register, because a
 registered enable would make the first shift cycle a capture. The clock gates
 in front of flops take ``scan_en`` on their test enable, so all scan flops are
-clocked during shift. The SRAM clock gates of release 1.1 have their test enable
-tied low instead.
+clocked during shift. The SRAM clock gates have their test enable tied low
+instead.
 
 Floorplan
 ---------
@@ -878,13 +879,11 @@ along its M9 straps, where the chip grid lands on them. The specification
 gives the SRAMs 2.0 mW for each 256x34 or 128x64 and 1.0 mW for each 64x28 for
 the analysis, 8.0 mW a panel and 64 mW in all. The sign-off drop analysis
 takes the SRAMs' power from their own Liberty views at the activity of the
-workload run. At release 1.0 every SRAM is clocked on every cycle, and that
-figure is 14.1 mW a panel (113 mW in all). It is the higher of the two, so the
-drop figures of release 1.0 rest on it alone. Release 1.1 clocks each SRAM only
-when it is accessed, and its Liberty figure falls to about 3.3 mW a panel, below
-the estimates. Its drop is therefore also computed with the estimates added to
-each SRAM, as described under `Release 1.1: SRAM clock gating`_. Both releases
-thus have their drop checked on a basis no lower than the specification's. The
+workload run. Each SRAM is clocked only when it is accessed, and its Liberty
+figure is about 3.3 mW a panel, below the estimates. The drop is therefore
+also computed with the estimates added to each SRAM, as described under `SRAM
+clock gating`_, so it is checked on a basis no lower than the specification's.
+The
 SRAM views are typical only, so these figures, and the drops computed from
 them, are estimates. Logic power comes from the same workload run.
 
@@ -917,34 +916,31 @@ specification states. At the negative end rounding only adds to the truncated
 mantissa, which the block shift already keeps at -2048 or above, so the lower
 clamp still acts only where the exponent saturates.
 
-The change is made as an ECO on the closed panel database. The RTL change is a
-patch applied to a copy, and a script makes the change with the spare cells
-beside the module, keeping the outline, pins and macro placement and updating
-all eight instances. The top is then closed again flat. A script of the project
-holds the changed cell area under 2% of the panel's.
+Release 1.0 made this change as an ECO on the closed panel, with spare cells
+beside the module, for 26.21 um\ :sup:`2` of changed cells (0.71% of the
+panel). Since release 1.2 it is part of the RTL and is laid out with the rest.
 
-The ECO is verified with the same testbench on data that the model writes for
-round half to even, kept in ``tests/cases/half_even``. A patch to the copied
-testbench makes it read that folder and adds one directed run, ``rounding``.
-That run programs its own calibration entries so that the element values fall
-on exact ties at every shift the design can apply (1 to 5, since the element
-values stay below 2\ :sup:`16` in magnitude), one LSB either side of them, at
-the carry into 2048 and at the -2048 end, in I and in Q, and it repeats vectors
-with a saturated exponent. The model counts these cases when it writes the run
-and stops if any is missing. The truncation data of the same run stays in
-``tests/cases/rounding``, where the frozen design passes it.
+The testbench reads data that the model writes for round half to even, kept in
+``tests/cases/half_even``, and has one directed run, ``rounding``. That run
+programs its own calibration entries so that the element values fall on exact
+ties at every shift the design can apply (1 to 5, since the element values stay
+below 2\ :sup:`16` in magnitude), one LSB either side of them, at the carry
+into 2048 and at the -2048 end, in I and in Q, and it repeats vectors with a
+saturated exponent. The model counts these cases when it writes the run and
+stops if any is missing. The truncation data of the frozen design stays in the
+other folders of ``tests/cases``.
 
-Release 1.1: SRAM clock gating
-------------------------------
+SRAM clock gating
+-----------------
 
-At release 1.0 every SRAM is clocked on every cycle, and the SRAM clocks take
-most of the power. At the workload run a panel draws 16.78 mW and the block
-138.35 mW (run ``make-signoff-3``). The Liberty view of each SRAM charges
-1.345 pJ for each clock edge, 2.69 pJ a cycle, so five SRAMs at 1 GHz draw
-5 x 2.69 pJ x 1 GHz = 13.45 mW. With 0.65 mW of leakage (129 uW a macro) the
-SRAMs take 14.1 mW of the panel's 16.78 mW. Release 1.1 gates each SRAM's clock
-with its chip enable, so that an SRAM is clocked only in cycles in which it is
-read or written. Nothing else changes.
+Without gating every SRAM is clocked on every cycle, and the SRAM clocks take
+most of the power. At the workload run a panel of release 1.0 drew 16.78 mW and
+the block 138.35 mW (run ``make-signoff-3``). The Liberty view of each SRAM
+charges 1.345 pJ for each clock edge, 2.69 pJ a cycle, so five SRAMs at 1 GHz
+draw 5 x 2.69 pJ x 1 GHz = 13.45 mW. With 0.65 mW of leakage (129 uW a macro)
+the SRAMs take 14.1 mW of the panel's 16.78 mW. Each SRAM's clock therefore
+passes a clock gate that its chip enable opens, so that an SRAM is clocked only
+in cycles in which it is read or written.
 
 The accesses follow from the 64-cycle vector. The calibration table is read 16
 times, once for each element. The writer's beam bank takes 16 beam writes, and
@@ -960,8 +956,8 @@ for two weights. That makes 64 accesses a vector, and the five SRAMs draw
    * - SRAM
      - Count
      - Accesses a vector
-     - Release 1.0 (mW)
-     - Release 1.1 (mW)
+     - Ungated (mW)
+     - Gated (mW)
    * - ``fakeram7_256x34``, calibration table
      - 1
      - 16
@@ -985,11 +981,10 @@ for two weights. That makes 64 accesses a vector, and the five SRAMs draw
 
 The rest of the panel draws 16.78 - 14.1 = 2.68 mW, so a gated panel comes to
 about 6.0 mW. The top's own logic draws 138.35 - 8 x 16.78 = 4.1 mW, and the
-block comes to about 8 x 6.0 + 4.1 = 52 mW. The power goals of release 1.1 are
-8.0 mW a panel and 70.0 mW for the block at the workload run. The testbench and
-the workload data are those of release 1.0, so both releases are measured on
-the same activity. The figures rest on typical-only SRAM views and on the
-activity of a zero-delay simulation, so they are estimates.
+block comes to about 8 x 6.0 + 4.1 = 52 mW. The power goals are 8.0 mW a panel
+and 70.0 mW for the block at the workload run. The figures rest on
+typical-only SRAM views and on the activity of a zero-delay simulation, so they
+are estimates.
 
 The estimate of about 6.0 mW counts the SRAMs at full rate but the rest of the
 panel at its average over the workload run, most of which is register setup
@@ -1006,65 +1001,35 @@ Gate and its place
 
 Each SRAM wrapper passes its clock through the project's clock-gate wrapper, an
 ICG cell whose enable is the SRAM's chip enable and whose test enable is tied
-low. The macro still sees the chip enable. A cycle with the enable low is now a
+low. The macro still sees the chip enable. A cycle with the enable low is a
 cycle without a clock edge, and the macro model holds its read data in both
-cases, so the function at the ports is unchanged. No flop is added, and the
-scan chains keep their order.
+cases, so the function at the ports is the same as without the gate.
 
-In the released panel each SRAM clock pin is driven by a buffer of its own,
-``clkbuf_sram`` (BUFx12f), which is fed by a leaf buffer of the tree. The gate
-goes ahead of ``clkbuf_sram`` and takes its clock one level higher, from the net
-that feeds the leaf buffer, and it is placed beside that leaf buffer. The gate's
-delay then stands in for the leaf buffer's, and the SRAM pin keeps its arrival.
-The gate cannot take the place of ``clkbuf_sram``, because an ICGx1 driving the
-25 fF SRAM clock pin takes about 154 ps at SS with a 314 ps slew, over the
+Each SRAM clock pin is driven by a buffer of its own, ``clkbuf_sram``, a copy of
+the nearest ungated leaf buffer of the register tree, so that the pin reaches
+the registers' insertion. The gate goes ahead of ``clkbuf_sram`` and takes its
+clock one level higher, from the net that feeds that leaf buffer, and it is
+placed beside the leaf's driver. The gate's delay then stands in for the
+driver's. The gate cannot drive the SRAM pin itself, because an ICGx1 driving
+the 25 fF SRAM clock pin takes about 154 ps at SS with a 314 ps slew, over the
 SRAM's 227 ps maximum transition.
 
-Each gate is sized so that its SRAM's clock pin arrives within 5 ps of its
-release 1.0 arrival at SS, TT and FF:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - SRAM wrapper
-     - Gate cell
-   * - ``u_calibrate/u_table``
-     - ``ICGx5_ASAP7_75t_L``
-   * - ``u_beam_buffer/u_bank0``
-     - ``ICGx2_ASAP7_75t_L``
-   * - ``u_beam_buffer/u_bank1``
-     - ``ICGx1_ASAP7_75t_L``
-   * - ``u_output_bank/u_bank0``, ``u_output_bank/u_bank1``
-     - ``ICGx3_ASAP7_75t_L``
-
-The ICG cells with the DC suffix are not used. Their clock pin is 5.7 fF at SS
-against 2.1 fF, and the extra load slowed the tap net, which the gate shares
-with other sinks of the tree. The five gates and their five tie cells add
-1.66 um\ :sup:`2` to a panel, 0.04% of its 3,725.7 um\ :sup:`2` of cells.
+The clock stage sizes each gate from ICGx1 to ICGx5 so that its SRAM pin lands
+nearest the arrival at a register of the same leaf at SS. The ICG cells with
+the DC suffix are not used. Their clock pin is 5.7 fF at SS against 2.1 fF, and
+the extra load slows the tap net, which the gate shares with other sinks of the
+tree.
 
 Clock budget
 ~~~~~~~~~~~~
 
-At release 1.0 the SRAM clock pins sit at the late end of the flat tree. The
-latest flat arrival at TT and FF is an SRAM pin (323.1 and 268.5 ps, beam bank 0
-of ``u_panel4``), and at SS it is a register-port flop at 423.7 ps. The flat
-skew at SS is 85.4 ps against the 100 ps limit. Delay added in front of an SRAM
-therefore goes almost straight into insertion and skew. The gate's clock pin
-also loads the tap net, which delays the other sinks of that net by a few
-picoseconds, so the registers behind those leaf buffers move later too. They lie
-well inside the late end, which the SRAM pins hold. With every SRAM clock pin
-within 5 ps of release 1.0 the flat skew at SS can grow to about 90 ps, and the
-insertion stays far below 595 ps. The insertion and skew budgets of the `Clock
-tree`_ section stand unchanged, and both are measured flat again.
-
-Because the gate takes its clock one level higher, its clock pin arrives about
-70 to 80 ps before its SRAM's clock pin at SS. The chip-enable paths are timed
-to the gate's clock pin, by the setup check of the ICG cell on its enable input,
-and so have those 70 to 80 ps less than a path to the SRAM pin. The panel's
-worst setup slack at release 1.0 is +23.9 ps, so every enable path is read with
-the clock-gating check at SS. Hold at the SRAM inputs moves with the SRAM pin's
-arrival, by at most 5 ps, and with the rerouted enable nets, and is read at FF.
+The SRAM clock pins sit near the late end of the flat tree, so delay in front
+of an SRAM goes almost straight into insertion and skew. Because the gate takes
+its clock one level higher, its clock pin arrives about 70 to 80 ps before its
+SRAM's clock pin at SS. The chip-enable paths are timed to the gate's clock pin,
+by the setup check of the ICG cell on its enable input, and so have those 70 to
+80 ps less than a path to the SRAM pin. The insertion and skew budgets of the
+`Clock tree`_ section stand, and both are measured flat.
 
 Reset and scan
 ~~~~~~~~~~~~~~
@@ -1072,30 +1037,10 @@ Reset and scan
 No SRAM is accessed while the core is in reset, so the SRAM clocks stop for the
 whole reset. With the test enable tied low, the gate follows the chip enable
 alone in scan shift too. No SRAM is on a chain, but the chip enables come from
-scan flops, and the shifting data can enable and write an SRAM, as it could at
-release 1.0. SRAM contents are therefore not kept across scan shift. Only the
+scan flops, and the shifting data can enable and write an SRAM. SRAM contents are therefore not kept across scan shift. Only the
 calibration table holds configuration, since the beam and output banks hold
 vectors in flight, and the interface specification asks software to write the
 table again after scan shift.
-
-Making the change
-~~~~~~~~~~~~~~~~~
-
-The change is a second ECO on the released panel database, after the rounding
-ECO. The RTL patch is kept apart from the rounding patches and applied to a copy
-of its own, made from the rounding ECO's patched source. The rounding ECO's
-copy takes every patch beside it, and release 1.0 must still rebuild unchanged.
-The gated copy is synthesized and checked for equivalence by the panel's own
-rules.
-
-On the layout, one gate and one TIELO cell on its test enable are added for each
-SRAM and placed beside the leaf buffer, with every other cell locked, and only
-the nets whose pins changed are routed again. The panel is held to the rounding
-ECO's final DEF in its ports, pins, pin order, outline, placement and clock
-tree. The gates, which are new cells of the tree, and the ``clkbuf_sram``
-buffers, which the gates now drive, are the listed exceptions. The tie cells are
-not part of the tree. The top is then closed again flat with the new panel
-views, and its layout is expected to stay as it was.
 
 Drop analysis
 ~~~~~~~~~~~~~
@@ -1120,14 +1065,10 @@ power that the panel does not draw, and with them a panel would come to at least
 Checks
 ~~~~~~
 
-Release 1.0 is rebuilt beside release 1.1, and its four final DEFs (panel, top
-and both layouts of the rounding ECO) must match those of ``make-signoff-3`` by
-their md5 sums. For release 1.1 the project's own checks compare all 40 SRAM
-clock pin arrivals, flat, at SS, TT and FF with those of release 1.0 against the
-5 ps limit, and read the gating check of each enable at SS and the hold at the
-SRAM inputs at FF. The flat clock, flat timing, scan shift, summed drop and
-changed area checks of the rounding ECO are repeated on the new layouts. The
-measured before-and-after table is in the run record of the power ECO.
+The project's flat clock check reads every SRAM clock pin with the registers at
+SS, TT and FF, and flat timing reads the gating check of each enable at SS and
+the hold at the SRAM inputs at FF. The summed drop check takes both the plain and
+the drop configurations.
 
 Verification
 ------------
@@ -1172,13 +1113,28 @@ file.
      - Register reset alone during a table write, then a write in the first
        cycle after it ends
    * - ``malformed``
-     - Each kind of malformed word, a header cutting a vector short, and more
-       than four aborted vectors in a row followed by good vectors
+     - Each kind of malformed word, a header cutting a vector short, more than
+       four aborted vectors in a row followed by good vectors, and a good header
+       inside an open vector with ``ENABLE`` at 0, which aborts it and opens
+       nothing
+   * - ``saturation``
+     - ``INPUT_ERRORS`` held at its maximum by a flood of invalid words
+   * - ``rounding``
+     - Element values on rounding ties at every shift, their neighbours and
+       both clamps
+   * - ``open_vector``
+     - Complete vectors leave within the interface's bound while a later
+       vector stays open for thousands of cycles, with ``ENABLE`` cleared and
+       left set, a shared copy that gives way to the open vector's beams, and
+       one-beam vectors offered in each cycle around the fall of ``ENABLE``
+   * - ``scan_shift``
+     - 2,200 shift cycles at 100 MHz with vectors in flight, then both resets,
+       the tables written again and correct vectors; no assertion may fire
 
 Scripts of the project cover what the sign-off command does not measure: a
 flat clock check of insertion and skew across both levels at every corner, a
 return-path latency check from the SRAM read to the output register for the
 farthest panel and both weights of a word, a scan shift simulation through all
 17 chains, a four-state simulation in which no control output is unknown after
-reset, the SLVT share of each level and the ECO area script. The sign-off
+reset, and the SLVT share of each level. The sign-off
 command checks the static IR drop of each level against its share.

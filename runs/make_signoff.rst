@@ -460,3 +460,105 @@ Against ``make-signoff-4``:
   seven power figures of the whole runs.
 * DRC ran on 36 of the panel's 100 windows and 198 of the top's 989 in each
   run, with no violation.
+
+Run at ``c44a177`` (make-signoff-6), release 1.2
+------------------------------------------------
+
+``make signoff THREADS=4`` in a fresh clone of ``c44a177``, with ``build/`` a
+link to an empty folder under ``/var/cache`` and the locked files beside the
+clone, ran through without a stop from 16:27:26 to 17:23:35 on 2026-12-22
+(56 min 9 s). It built both levels of release 1.2 from the RTL to GDS, ran the
+six configurations and the project's own checks, and wrote the hand-off folder.
+The final DEFs of both levels equal those of the development build
+(``release_1.2.rst``) by md5. Its last lines of each step::
+
+    SIGNOFF PASS panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS panel_ir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL expander_ir (not signed off): 2 passed; not run: ...     (power and ir, by design)
+    TRAFFIC WINDOW PASS
+    ACCESS CYCLES PASS
+    SIGNOFF OPEN panel_traffic (not signed off): 27 passed; open: goals; ...
+    SIGNOFF PARTIAL expander_traffic (not signed off): 2 passed; not run: ...
+    Flat timing at SS in mode func: no negative slack        (and FF, and mode shift at SS and FF)
+    Clock check at SS: insertion and skew within the limits  (and TT and FF)
+    scan shift: PASS                                         (panel, 2 chains; expander, 17 chains)
+    SLVT share of panel: 10.2% (within the limit of 28%)
+    SLVT share of expander: 9.6% (within the limit of 28%)
+    Panels at the top: 27.31 mW, against 8 x 3.414 = 27.31 mW
+    IR drop: top 0.29% + panel 0.13% = 0.41%, within the limit of 3.0%
+    Panels at the top: 91.31 mW, against 8 x 11.414 = 91.31 mW
+    IR drop: top 0.82% + panel 0.29% = 1.10%, within the limit of 3.0%
+    LATENCY PASS, FOUR-STATE PASS
+    All floorplan checks of panel passed
+    All floorplan checks of expander passed
+    Verdict: EQUIVALENT                                      (make equiv-panel)
+    handoff_manifest: 29 files at commit c44a177
+
+The run took a quarter of ``make-signoff-5``'s four hours, since it builds and
+signs off one design instead of three. ``runs/signoff.csv`` was written anew by
+``--record``: the rows of ``panel`` and ``expander`` now hold release 1.2, and
+``panel_ir`` and ``panel_traffic`` are new. The rows of the ECO configurations
+are those of ``make-signoff-5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Panel
+     - Top
+   * - Setup slack, SS (sign-off)
+     - +30.3 ps
+     - +110.7 ps
+   * - Hold slack, FF (sign-off)
+     - +9.3 ps
+     - +5.0 ps
+   * - Power at the workload run
+     - 3.41 mW
+     - 31.48 mW
+   * - Power at full rate (traffic variants)
+     - 13.62 mW (goal 8.0, open)
+     - 114.6 mW
+   * - IR drop: workload, estimates, full rate
+     - 0.13%, 0.29%, 0.18%
+     - 0.29%, 0.82%, 0.97%
+   * - Placed cells, utilization
+     - 23,479, 55.5%
+     - 12,355
+   * - Mutants caught (all modules, control)
+     - 29 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+   * - Coverage (lines, branches)
+     - 99.8%, 97.5%
+     - 99.1%, 97.3%
+
+Flat, both netlists with their SPEF: setup +22.9 ps at SS and hold +5.2 ps at
+FF in mode ``func``, setup +826.0 ps and hold +5.2 ps in ``shift``; ``core_clk``
+insertion 433.6, 334.1 and 278.4 ps and skew 87.8, 67.7 and 57.4 ps at SS, TT
+and FF. The last complete vector of ``open_vector`` left 226 cycles after its
+last beam with one vector ahead and 384 with four, in every bench run of the
+sign-off.
+
+Against release 1.1 (``make-signoff-5``) the panel gains 6.4 ps of setup and
+1.7 ps of hold, and the top loses 35.9 ps of setup and 4.7 ps of hold, which
+stays positive with the 8 ps of hold uncertainty counted. The flat skew at SS
+rose from 85.4 to 87.8 ps. Its early end is now the clock pin of beam bank 1 in
+``u_panel7``, whose gate takes its clock from a net near the root of the
+panel's tree (``clknet_1_0__f_core_clk``). Workload power rose from 3.40 to 3.41 mW a panel and from 31.27 to
+31.48 mW for the block, and the full-rate panel fell from 13.69 to 13.62 mW.
+
+Release 1.2
+~~~~~~~~~~~
+
+``make release`` then ran ``signoff run --release`` on ``panel`` and
+``expander`` in the same build, from 17:28 to 17:51 (23 min 18 s)::
+
+    SIGNOFF PASS panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS expander: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compared 15 figures of the panel and 16 of the top with
+the rows that ``make signoff`` had just written, all within its 2%, and
+nothing was open for either configuration. The console output of both runs is
+in ``release_1.2/``, with the md5 sums of the two final DEFs. Release 1.2 is
+commit ``c44a177``: its sources, with the records of this run committed after
+it.

@@ -189,3 +189,35 @@ the RTL and the netlist, and was not proved. The mutant that held the output
 bank's chip enable high inside the macro model (106 at release 1.0, 105 now) is
 proved equivalent by the sign-off this time: the macro is now clocked only when
 its chip enable is high, so the model's own test of the enable changes nothing.
+
+Release 1.2
+-----------
+
+On the RTL of release 1.2 (run ``make-signoff-6``) the panel's draw caught 47 of
+50 (29 of 30 over all modules, 18 of 20 in control logic). Mutants 8
+(``panel.sv`` line 145) and 108 (``renormalize.sv`` line 169) are the same
+mutations as before, and the reasoning above covers them. Mutant 17 at the top
+(``clock_gate.sv`` line 11, beam register entry 14) still holds too: a copy from
+the writer's bank writes its beams at least three cycles after the last pass
+began, and the lanes start on the new vector only once its beam 0, written
+last, is in the register.
+
+Mutant 105 (``beam_buffer.sv`` line 95) lets the writer leave its bank also when
+it has written nothing there. That happens only with no vector open and the
+writer's bank empty, while the reader shares it or has emptied its own. The
+writer then moves to the other bank, which is empty too, returns no credit, and
+the reader follows it within a cycle, so the two trade empty banks until a
+header arrives. A header in a cycle in which the writer leaves goes to the bank
+that the writer enters, at slot 0, where the design would have put it in the
+other bank at slot 0. The banks are alike, every slot's bin, count and exponent
+travel with the header, and the credits and the order of vectors are the same,
+so nothing at the ports can tell the two apart. The mutant is equivalent.
+
+The top's draw caught 48 of 50 (28 of 30 and 20 of 20), with survivors 17 and
+19 as at release 1.1. Its first draw on the new RTL, with the bench of release
+1.1 (commit ``d71eb4a``, development build), left two more, which the bench now
+catches (``release_1.2.rst``): mutant 103 (``weight_parser.sv`` line 73, the
+open-vector term of the new header rule stuck at 1) and mutant 104
+(``beam_buffer.sv``, a copy from the writer's bank that does not give way to a
+beam write). As before, the equivalence of the survivors rests on reading the
+RTL and the netlist, and was not proved.

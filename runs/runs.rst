@@ -406,7 +406,56 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (36 of 100 and 198 of 989 windows)
      - 23,462 and 11,861 placed
      - `make_signoff.rst`_, `testbench.rst`_
-
+   * - faults-1.2
+     - ``bb436f2``, ``c44a177``
+     - bench, both simulators
+     - open_vector, malformed and scan_shift fail on release 1.1's RTL and
+       pass on the mended RTL; two mutants of the new RTL fail once
+       open_vector gained a shared copy under writes and the ENABLE edge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release_1.2.rst`_
+   * - layout-1.2
+     - ``d71eb4a``
+     - top
+     - detailed route, stopped: west fence edge on column 0's bank pins
+     - n/a
+     - n/a
+     - n/a
+     - 0 (126% in the tightest area)
+     - 75
+     - 7,918 placed
+     - `release_1.2.rst`_
+   * - layout-1.2
+     - ``be45d0f``
+     - both levels
+     - final, flat checks: panel +22.9 ps, top +112.1 ps in the flow's
+       reports, flat +22.9 / +5.2 ps
+     - +22.9 / +112.1
+     - 0
+     - +10.0 / +5.3
+     - 0
+     - 0
+     - n/a
+     - `release_1.2.rst`_
+   * - make-signoff-6
+     - ``c44a177``
+     - both levels, release 1.2
+     - make signoff from a clean clone, then make release: SIGNOFF PASS on
+       panel, panel_ir and expander, panel_traffic OPEN on its pending row,
+       own checks pass, release bars pass; 56 min 9 s and 23 min 18 s
+     - +30.3 / +110.7
+     - 0
+     - +9.3 / +5.0
+     - 0
+     - 0 (36 of 100 and 198 of 989 windows)
+     - 23,479 and 12,355 placed
+     - `make_signoff.rst`_, `release_1.2.rst`_
+.. _release_1.2.rst: release_1.2.rst
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
 .. _make_signoff.rst: make_signoff.rst
