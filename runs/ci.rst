@@ -100,3 +100,14 @@ failed`` in 10 min 20 s, with the chains at 547, 620, 325 and 361 s. The
 register-access step took 85 s and the traffic-window step 94 s. The mutant
 survivors were those of the earlier runs (17, 19 and 29 at the top, 8, 106 and
 109 in the panel).
+
+Release 1.2 (run ci-1.2, at ``778d4ae``)
+----------------------------------------
+
+With one design in the build, the ECO copies and their steps left CI: the
+function runs of the rounding and gated copies, the gated copy's latency check
+and the SRAM clock comparison. Their configurations now run in the function
+chains themselves, with twelve bench runs. A clean clone with an empty ``HOME``
+ran ``.ci/run`` and ended ``15 passed, 0 failed`` in 7 min 14 s, with the chains
+at 397, 434, 124 and 156 s. The mutant survivors were 17 and 19 at the top and
+8, 105 and 108 in the panel, as in run ``make-signoff-6``.

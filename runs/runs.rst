@@ -369,6 +369,17 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `ci.rst`_
+   * - ci-1.2
+     - ``778d4ae``
+     - both levels, CI
+     - release 1.2, without the ECO steps: 15 passed, 0 failed in 7 min 14 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
    * - bench-race
      - ``6b98d0c``, ``d1b86c7``
      - bench, both simulators
