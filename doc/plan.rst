@@ -799,7 +799,8 @@ two quarter points, the four column centres and each panel's clock pin. A
 column centre feeds the north and south panel of its column, whose pins face
 each other across the spine. The spine flops hang on the same last level
 through local clusters, so they reach the same insertion as the panel flops.
-SRAM clock pins are hung on the register tree and share its insertion. The
+The SRAM clock gates are hung on the register tree one level above a leaf, so
+that the SRAM clock pins share its insertion (`SRAM clock gating`_). The
 ``reg_clk`` tree serves only the west end of the spine and is short.
 
 From the pin, the trunk to any panel pin is about 108 um north, 207 um east,

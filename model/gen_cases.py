@@ -674,17 +674,17 @@ describes for each run.
 Rounding
 --------
 
-The run folders here hold the data for truncation, which the frozen design
-implements. The folder ``half_even`` holds every run again for round half to
-even, the late change of the interface specification, with the same inputs and
-register writes and new expected words. The testbench of the rounding ECO reads
+The run folders here hold the data for truncation, which the design implemented
+before release 1.0. The folder ``half_even`` holds every run again for round
+half to even, the late change of the interface specification, with the same
+inputs and register writes and new expected words. The testbench reads
 ``half_even`` unless ``+cases=DIR`` names another folder, so
 ``+cases=tests/cases`` runs it on the truncation data.
 
-The ``rounding`` run is known only to the ECO's testbench. Its calibration entries
-put the element values on exact ties at every shift from 1 to 5, one LSB either
-side of them, at the carry into 2048 and at the -2048 end, in I and in Q, and on
-ties and clamps under a saturated exponent. The generator counts each of these
+The calibration entries of the ``rounding`` run put the element values on exact
+ties at every shift from 1 to 5, one LSB either side of them, at the carry into
+2048 and at the -2048 end, in I and in Q, and on ties and clamps under a
+saturated exponent. The generator counts each of these
 cases over the run's vectors and stops with an error when one is missing.
 
 Open vectors and scan
