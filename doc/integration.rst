@@ -281,8 +281,9 @@ hookup is the chip's grid on the Pad layer above the block, with horizontal
 straps that cross the M9 straps and V9 vias at every crossing. Each crossing is
 then a feed point.
 
-The block's drop of 1.20% at release 1.0 (run ``signoff-expander``) was
-computed with every M9 strap held at the supply over its whole length. A chip
+The block's drop of 0.29% at the workload run and 0.82% with the SRAM
+estimates (run ``make-signoff-6``) was computed with every M9 strap held at the
+supply over its whole length. A chip
 that feeds the straps only at discrete points adds the resistance of M9 between
 them, so it must land on all 40 straps, with its Pad straps as close together
 as its own grid allows, and check the total drop in its own analysis. No analysis of the block
@@ -295,7 +296,7 @@ Every port of the block is constrained with a least outside delay of 0, counted
 from the mean clock arrival at its registers, and with 8 ps of hold uncertainty.
 Each side therefore takes it that the other adds no hold delay. For the chip
 this means that data into the block must not change before the mean arrival of
-the table above (242.7 ps after the pin edge at FF), and that it should keep at
+the table above (249.1 ps after the pin edge at FF), and that it should keep at
 least those 8 ps of hold margin on every path into the block when it times the
 block by its Liberty view. Within that assumption the block's worst input hold
 slack is +6.7 ps at FF (``scan_in[16]`` into the register port's crossing), and

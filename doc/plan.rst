@@ -263,6 +263,14 @@ go into slots 0 and 1 there. Once A is copied, the reader moves on to B, whose
 bank still holds the open C. It copies B, giving way to any beam of C that
 arrives, and B leaves the outputs in its usual time however long C stays open.
 
+The interface specification bounds this: while both readys are high, a vector
+taken in full has left both outputs within 250 cycles of its last beam, plus 64
+for each earlier vector that has not yet left. In the example B leaves 226
+cycles after its last beam, of which 64 are A's turn on the outputs. A shared
+copy adds at most 32 cycles to that, and every vector ahead adds one vector's
+64 cycles on the outputs, which set the pace. With five vectors in a row, the
+last leaves 384 cycles after its last beam (run ``make-signoff-6``).
+
 The broadcast has no ready, so a panel cannot refuse a beam word. Flow control
 is by credits instead, one credit for each writable slot in the writer's bank.
 The top keeps one counter for each panel, starting at 4 after reset, spends one
