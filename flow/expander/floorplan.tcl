@@ -175,9 +175,8 @@ source $flow_dir/common/scan_swap.tcl
 #
 # The crossbar's registers on the panel side of a column (capture, valid, ready and
 # owner) join the stretch over that column's bank pins, about 72 um into each panel.
-# The west stretch reaches about 13 um past column 0's bank pins, because at 0.18 of
-# the core its edge fell on them and the captures piled up there beyond what routing
-# could fill:
+# The west stretch reaches about 13 um past column 0's bank pins, so that the captures
+# drawn to those pins can spread east of them instead of piling up against its edge:
 # west, middle and east for columns 0, 1 and 3, and a stretch of its own for column 2.
 # The run to the merge then starts from a register, not from a panel pin under the
 # panel's output budget. Data and valid registers are numbered column first, then
