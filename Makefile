@@ -187,6 +187,24 @@ check-ir-total:
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/expander_ir/report.json \
 	  --panel $(BUILD)/signoff/panel_ir/report.json --panels 8
 
+# Input ready and register access times in every bench run, against the interface
+# specification's rules (scripts/port_rules.py)
+PORT_RULES_DIR = $(CHECK_DIR)/port_rules
+
+.PHONY: check-port-rules
+check-port-rules: $(SIM_CELLS)
+	rm -rf $(PORT_RULES_DIR) && mkdir -p $(PORT_RULES_DIR)/logs
+	{ cat $(RTL_FILES); echo tb/expander_tb.sv; echo tests/port_rules/port_rules_tb.sv; } > $(PORT_RULES_DIR)/files.f
+	$(BENCH_VERILATOR) --top-module port_rules_tb --Mdir $(PORT_RULES_DIR)/obj -o port_rules_tb \
+	  -f $(PORT_RULES_DIR)/files.f $(SIM_CELLS) > $(PORT_RULES_DIR)/verilator_build.log 2>&1 || \
+	  { tail -n 20 $(PORT_RULES_DIR)/verilator_build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  while read -r run; do \
+	    log=$(PORT_RULES_DIR)/logs/$$(echo "$$run" | sed 's/+test=//; s/[^a-z0-9]/_/g').log; \
+	    $(PORT_RULES_DIR)/obj/port_rules_tb +verilator+seed+1 $$run > $$log 2>&1 || true; \
+	  done
+	python3 scripts/port_rules.py $(PORT_RULES_DIR)/logs/*.log
+
 # Steady traffic of the workload run, over which the traffic variants take power
 # The wrapper runs the bench's workload run in the simulator and in Verilator, which
 # sign-off uses, and prints the window. Both variants must name it, and both simulators
@@ -215,7 +233,7 @@ signoff: final-panel abstract-panel final-expander
 	signoff run signoff/panel_ir.toml --record
 	signoff run signoff/expander.toml --record
 	signoff run signoff/expander_ir.toml --only power,ir --out $(BUILD)/signoff/expander_ir
-	$(MAKE) check-traffic-window check-reg-access
+	$(MAKE) check-traffic-window check-reg-access check-port-rules
 	signoff run signoff/panel_traffic.toml --record
 	signoff run signoff/expander_traffic.toml --only power,ir --out $(BUILD)/signoff/expander_traffic
 	$(MAKE) check-flat-timing check-clock check-scan check-vt check-ir-total check-latency \

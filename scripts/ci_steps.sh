@@ -62,6 +62,9 @@ chain_sources() {
         tests/cases/traffic_window/race.toml"
     run_step reg-access bash -c "make check-reg-access THREADS=$jobs_sources && \
       ! python3 scripts/access_cycles.py tests/cases/reg_access/simulator.log tests/cases/reg_access/verilator_race.log"
+    run_step port-rules bash -c "make check-port-rules THREADS=$jobs_sources && \
+      ! python3 scripts/port_rules.py --ready 12 build/owncheck/port_rules/logs/*.log && \
+      ! python3 scripts/port_rules.py --access-max 7 build/owncheck/port_rules/logs/*.log"
 }
 
 chain_layout() {
