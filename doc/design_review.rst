@@ -62,8 +62,10 @@ way, which gave the second table.
        ``reg_ack`` rise with reset data, or the read repeats.
      - serious
      - Each domain sees the other's reset through a synchronizer.
-       ``reg_ack`` stays low while the core is in reset, and an interrupted
-       access is performed once the core leaves reset.
+       ``reg_ack`` rises during a core reset only for an access that the core
+       side performed before the reset reached it, whose effect the reset then
+       clears, and an interrupted access is performed once the core leaves
+       reset.
      - ``core_reset``
    * - DR-7
      - After a register reset in the middle of write A, the acknowledge of A
@@ -178,8 +180,8 @@ way, which gave the second table.
      - An aborted vector kept its beam credit, so four malformed vectors in a
        row used up the credits and the input stayed not-ready.
      - serious
-     - The abort rewinds the writer's slot, and the panel returns the credit
-       at once.
+     - The abort rewinds the writer's slot, and the panel returns its credit
+       3 cycles after the marker, or later behind a bank change's credits.
      - ``malformed``
    * - SR-2
      - The skew budget derated only the 230 ps below the column branch. With no

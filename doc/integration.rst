@@ -85,7 +85,14 @@ that the clock reaches the registers on both sides at about the same time. The
 input budget makes the same assumption for the fronthaul processor.
 
 ``reg_clk`` runs at 200 MHz and is treated as asynchronous to ``core_clk``,
-even where the chip derives both from one source. The register master must
+even where the chip derives both from one source. Either clock may run at any
+frequency up to its rated one, with two limits. While ``reg_req`` or ``reg_ack``
+is high, ``reg_clk`` must run faster than a nineteenth of ``core_clk``'s
+frequency (above 53 MHz with ``core_clk`` at 1 GHz), or a core reset can pass
+unseen by the register side and leave the access unanswered. ``core_clk`` must
+run during a register reset, as `Resets`_ states. ``reg_clk`` may stop while
+``reg_req`` and ``reg_ack`` are low. The cycle counts given for the register
+port hold at the rated clocks. The register master must
 drive the register port from ``reg_clk`` itself, or from a phase of it, so that
 the 2.0 ns budget holds at the boundary. In ``shift`` mode both clocks run at
 100 MHz with ``scan_en`` held at 1.
@@ -129,8 +136,15 @@ Resets
 ------
 
 Both resets are active low and may be asserted and released at any time. Each
-is synchronized inside on its own clock, and a pulse must cover at least one
-rising edge of that clock.
+is synchronized inside on its own clock, and a pulse must last at least two
+periods of that clock: 2 ns for ``core_rst_n`` and 10 ns for ``reg_rst_n`` at the
+rated clocks. Where ``core_clk`` runs below four times the frequency of
+``reg_clk``, ``reg_rst_n`` must stay low for three ``core_clk`` periods more.
+``core_clk`` must run while ``reg_rst_n`` is low and for 3 ``reg_clk`` cycles
+after it rises. The register side waits for the reset to come back from the
+core side before it sends the next request, so a register reset with
+``core_clk`` stopped, or too slow to sample it, leaves the register port
+unanswered until the next register reset.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +188,9 @@ The port uses a four-phase handshake, sampled on the rising edge of
        ``reg_req`` and holds all four.
    * - 2
      - The expander performs the access and raises ``reg_ack``, with
-       ``reg_rdata`` valid while ``reg_ack`` is high. This takes typically 6 to
-       8 ``reg_clk`` cycles, and longer while a core reset is in progress.
+       ``reg_rdata`` valid while ``reg_ack`` is high. This takes typically 5 to
+       8 ``reg_clk`` cycles and at most 8, and longer during a core reset and
+       for the first access after a register reset.
    * - 3
      - The master lowers ``reg_req``.
    * - 4
@@ -497,8 +512,8 @@ the RTL of both levels with LANES = 5, constraints for both modes, scan in both
 levels with a shift simulation through every chain, both levels through
 routing, GDS and whole sign-off, the top's own clock trunk and power grid, the
 drop on the basis of the specification's SRAM estimates, the hand-off views,
-and the project's flat timing, clock, latency, four-state, floorplan, Vt and
-summed IR checks.
+and the project's flat timing, clock, latency, four-state, floorplan, Vt,
+summed IR and port rule checks.
 
 What is open: one row of ``signoff/pending``. At full rate, over the steady
 traffic of the workload run (31 vectors, one in 64 cycles), a panel draws
@@ -531,6 +546,12 @@ What was not checked in full, or is weak:
   is shown only not to fire (``runs/release_1.2.rst``).
 * Both levels are below the planned cell counts, for the reasons that
   ``doc/plan.rst`` gives under Measured sizes.
+* The interface's rules for input ready and register access times are checked
+  only over the bench runs, at the rated clocks (``make check-port-rules``, run
+  ``port-rules-1``), and derived from the RTL in ``doc/plan.rst`` (Beam buffer
+  and credits, Register crossing), not proved. The limits on clock frequencies
+  and reset pulses, and the acknowledge that can follow a core reset, are
+  derived only: the bench runs neither slower clocks nor the shortest pulses.
 
 Building and checking
 ---------------------
@@ -562,7 +583,7 @@ Folder                        Contents
 ============================  ====================================================
 
 ``make ci`` is the test command, and ``.ci/run`` installs what it needs and
-calls it. Its 15 steps run in four chains side by side
+calls it. Its 16 steps run in four chains side by side
 (``scripts/ci_steps.sh``), each on cores of its own, so that no chain starves
 another's proofs or simulations:
 
@@ -586,7 +607,10 @@ another's proofs or simulations:
        window of the full-rate variants with its bad cases in
        ``tests/cases/traffic_window`` (``make check-traffic-window``), and the
        register accesses of the workload run in both simulators with the bad
-       case in ``tests/cases/reg_access`` (``make check-reg-access``)
+       case in ``tests/cases/reg_access`` (``make check-reg-access``), and the
+       input ready and register access times of every bench run against the
+       interface rules, which must fail at bounds one cycle tighter (``make
+       check-port-rules``)
    * - ``layout``
      - 4
      - synthesis and placement of the panel, the floorplan check,
@@ -607,8 +631,8 @@ line ``N passed, N failed``.
 
 ``make signoff`` builds both levels from a clean checkout to GDS and runs the
 whole sign-off of ``panel``, its drop variant ``panel_ir`` and ``expander``, the
-power and drop checks of ``expander_ir``, the traffic window and register
-access checks, the whole sign-off of the full-rate variant ``panel_traffic`` and
+power and drop checks of ``expander_ir``, the traffic window, register
+access and port rule checks, the whole sign-off of the full-rate variant ``panel_traffic`` and
 the power and drop checks of ``expander_traffic``. It then runs the project's
 own checks (flat timing, flat clock, scan shift, Vt share, summed IR drop on
 both bases, latency, four-state, floorplan of both levels, equivalence of the
@@ -622,7 +646,8 @@ Other targets: ``make synth-panel``, ``place-panel``, ``clock-panel``,
 top (``...-expander``), ``check-floorplan-panel``, ``check-floorplan-expander``,
 ``check-flat-timing``, ``check-clock``, ``check-scan``, ``check-vt``,
 ``check-ir-total``, ``check-latency``, ``check-four-state``,
-``check-traffic-window``, ``check-reg-access``, ``equiv-panel``,
+``check-traffic-window``, ``check-reg-access``, ``check-port-rules``,
+``equiv-panel``,
 ``equiv-placed-panel``, ``handoff``, ``release``, and the pictures
 ``picture-panel``, ``picture-expander`` (placed), ``picture-routed-panel``,
 ``picture-routed-expander`` and ``picture-floorplan-expander`` (routed). The

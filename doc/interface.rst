@@ -186,7 +186,10 @@ header was taken is never held up part-way. Between vectors, ready is high only
 while the expander is enabled (``CONTROL.ENABLE``) and every panel has a free
 beam slot. A word that is not part of an open vector is taken under the same
 condition, whether it is a good header or malformed. The input holds at least
-four vectors ahead of the outputs.
+four vectors ahead of the outputs: with ``ENABLE`` at 1, ready is high between
+vectors while fewer than five vectors taken have still to leave both outputs,
+from at most 13 cycles after the last beam of a vector, or a word that aborted
+one, was taken.
 
 A vector taken in full leaves both outputs whatever the input does after it. A
 later vector that stays open, or a gap in the input, does not hold it back.
@@ -269,13 +272,12 @@ Renormalization
 For each panel and vector, the shift ``s`` is the smallest value from 0 to 6
 for which every ``V_I >> s`` and ``V_Q >> s`` of the panel's 16 elements lies in
 -2048 to 2047. The output exponent is ``E_out = E_in + s``, and each mantissa is
-``M = V >> s``.
+``V / 2^s`` rounded to the nearest integer, ties to even, as `Rounding`_ gives
+it.
 
 Where ``E_in + s`` exceeds 15, ``E_out`` is 15, the shift becomes ``15 - E_in``,
-and each mantissa is ``V >> (15 - E_in)`` clamped to -2048 to 2047.
-
-Rounding is truncation (the floor of the shift). The rule for round half to even
-is given under `Late change: rounding`_.
+and each mantissa is ``V / 2^(15 - E_in)`` rounded the same way and clamped to
+-2048 to 2047.
 
 Output words
 ------------
@@ -345,6 +347,8 @@ read as 0 and are ignored on writes.
      - ``INPUT_ERRORS``
      - RW
      - bits 15:0, malformed input words, saturating at 65535. Any write clears it.
+       A malformed word that meets a write is counted either before the clear
+       or after it.
    * - 0x0010 + k
      - ``CODEBOOK[k]``
      - RW
@@ -373,7 +377,8 @@ Stopped and running
 
 The expander is stopped when ``ENABLE`` is 0 and ``DRAINED`` is 1. ``DRAINED``
 is 1 when no vector is open at the input and every vector taken has left both
-outputs in full. Clearing ``ENABLE`` stops new vectors. The open vector, if any,
+outputs in full. A malformed word taken between vectors holds ``DRAINED`` at 0
+for one cycle. Clearing ``ENABLE`` stops new vectors. The open vector, if any,
 is still taken in full, and the vectors in flight still leave the outputs.
 
 ``CODEBOOK`` and ``MAP`` can be written only while the expander is stopped. A
@@ -412,17 +417,27 @@ The port uses a four-phase handshake on ``reg_clk``:
 4. The expander lowers ``reg_ack``. The master may raise ``reg_req`` again once
    it sees ``reg_ack`` low.
 
-Once raised, ``reg_ack`` stays high until ``reg_req`` falls. An access takes a
-few ``reg_clk`` cycles, typically 6 to 8 from ``reg_req`` rising to ``reg_ack``
-rising.
+Once raised, ``reg_ack`` stays high until ``reg_req`` falls. A read returns, and
+a ``CODEBOOK`` or ``MAP`` write is judged against, the state of one ``core_clk``
+cycle between ``reg_req`` rising and ``reg_ack`` rising.
+
+For a master on ``reg_clk`` at the rated clocks, an access takes 5 to 8
+``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising: 5 or 6 for
+``CONTROL``, ``STATUS``, ``INPUT_ERRORS`` and reads of ``MAP``, and up to 8 for
+the others, which go to the panels. That bound holds outside a core reset and for every access
+but the first after a register reset. At lower clock frequencies an access takes
+at most 8 ``reg_clk`` cycles plus 23 ``core_clk`` cycles.
 
 Resets
 ------
 
 Each reset is asserted and released asynchronously at the pin and acted on
 through a synchronizer in its own domain, so both its edges reach the logic a
-few cycles later on that domain's clock. A reset pulse must cover at least one
-rising edge of its clock. Every output changes only on its own clock.
+few cycles later on that domain's clock. A reset pulse must last at least two
+periods of its clock: 2 ns for ``core_rst_n`` and 10 ns for ``reg_rst_n`` at the
+rated clocks. Where ``core_clk`` runs below four times the frequency of
+``reg_clk``, ``reg_rst_n`` must stay low for three ``core_clk`` periods more.
+Every output changes only on its own clock.
 
 Core reset
 ~~~~~~~~~~
@@ -444,28 +459,36 @@ cycles, however short the pulse.
   which every panel is out of reset, and a word offered in that cycle is taken.
   The first output word afterwards is the first word of a vector taken after the
   reset, with its first bit set.
-* The register port stays usable. An access that has not been acknowledged when
-  the core reset starts is performed once the core domain leaves reset, and only
-  then acknowledged. Note that it may also have been performed before the
-  reset, whose effect the reset then clears. A replayed ``CAL_HI`` finds no held
-  half, since the reset cleared it, so it is refused and sets ``CAL_HALF_ERROR``
-  whether or not the entry was written before the reset. Software that sees a
-  core reset during a calibration write writes the entry again. ``reg_ack`` does not rise while the
-  core domain is in reset. A ``reg_ack`` already high stays high until
-  ``reg_req`` falls.
+* The register port stays usable. An access that the core domain performed
+  before the reset reached it may still be acknowledged, up to 6 ``reg_clk``
+  cycles after ``core_rst_n`` falls at the rated clocks, and the reset then
+  clears its effect, apart from a table write. Any other access not yet
+  acknowledged is performed once the core domain leaves reset, and only then
+  acknowledged. It may also have been performed before the reset, whose effect
+  the reset then clears. A replayed ``CAL_HI`` finds no held half, since the
+  reset cleared it, so it is refused and sets ``CAL_HALF_ERROR`` whether or not
+  the entry was written before the reset. Software that sees a core reset during
+  a calibration write writes the entry again. A ``reg_ack`` already high stays
+  high until ``reg_req`` falls.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-``reg_rst_n`` low resets the register domain alone.
+``reg_rst_n`` low resets the register domain alone. ``core_clk`` must run while
+``reg_rst_n`` is low and for 3 ``reg_clk`` cycles after it rises: the register
+side waits for the reset to come back from the core side before it sends the
+next request, and a register reset that the core side never saw leaves the port
+unanswered until the next register reset.
 
 * ``reg_ack`` is low from within 3 ``reg_clk`` cycles of ``reg_rst_n`` falling
   until the first access after the reset completes.
 * An access in progress when the reset starts is performed once or not at all.
-  Its acknowledge is never given, and never taken for a later access.
-* A request raised in the first ``reg_clk`` cycle after the reset has ended is
-  performed and acknowledged as usual. It is never answered with the data or
-  acknowledge of an access from before the reset.
+  Its ``reg_ack`` may still rise in those first 3 cycles, and never rises later
+  or for a later access.
+* A request that is high when the reset ends, whether held through it or raised
+  during it, is a new access, performed and acknowledged as usual, and so is a
+  request raised in the first ``reg_clk`` cycle after the reset has ended. None
+  is answered with the data or acknowledge of an access from before the reset.
 * The core domain, its registers and the vectors in flight are not affected.
 
 Scan shift
@@ -484,15 +507,14 @@ Each memory is clocked only in cycles in which it is read or written, in scan
 shift as in functional operation. No memory is accessed while the core domain is
 in reset, so the memory clocks stop for the whole reset.
 
-Late change: rounding
----------------------
+Rounding
+--------
 
-The rounding of the renormalization changes from truncation to round half to
-even. The shift ``s`` and the output exponent are chosen exactly as before, so
-rounding never changes them. With ``s = 0`` nothing is rounded and the mantissa
-is ``V``. For ``s`` of 1 or more, the truncated mantissa ``T = V >> s`` is
-rounded with the bits that the shift drops, taken from ``V`` in two's
-complement:
+Renormalization rounds half to even. The shift ``s`` and the output exponent are
+chosen from the truncated values ``V >> s``, so rounding never changes them.
+With ``s = 0`` nothing is rounded and the mantissa is ``V``. For ``s`` of 1 or
+more, the truncated mantissa ``T = V >> s`` is rounded with the bits that the
+shift drops, taken from ``V`` in two's complement:
 
     G = bit s - 1 of V  (guard bit)
     R = OR of bits s - 2 to 0 of V  (sticky bit, 0 when s = 1)
@@ -500,7 +522,8 @@ complement:
 
 ``M`` is then clamped to -2048 to 2047. This is ``V / 2^s`` rounded to the
 nearest integer with ties to the even integer, for negative values too, since
-``T`` is the floor.
+``T`` is the floor. The design frozen before release 1.0 truncated instead,
+with ``M = T``.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +531,8 @@ nearest integer with ties to the even integer, for negative values too, since
    * - ``V``
      - ``s``
      - ``V / 2^s``
-     - Truncation
-     - Round half to even
+     - ``T``
+     - ``M``
    * - 20
      - 3
      - 2.5
@@ -553,9 +576,9 @@ only ever adds, so at the negative end ``M`` is never below ``T``. A tie at
 -2047.5 goes to its even neighbour -2048, and anything above -2047.5 rounds to
 -2047 or more. No mantissa would fall below -2048 without the clamp, except where
 the exponent saturates. There the shift ``15 - E_in`` is smaller than the block
-shift, the same rule applies with it, and the clamp acts at both ends as under
-truncation. For example, with ``E_in = 14`` and the shift 1, -4097 (-2048.5)
-rounds to -2048, and -4099 (-2049.5) rounds to -2050, which is clamped to -2048.
+shift, the same rule applies with it, and the clamp can act at both ends. For
+example, with ``E_in = 14`` and the shift 1, -4097 (-2048.5) rounds to -2048,
+and -4099 (-2049.5) rounds to -2050, which is clamped to -2048.
 
 No element value reaches 2\ :sup:`16` in magnitude. Sixteen beams of magnitude
 2048 sqrt(2) give ``|B|`` at most 46,320, an entry of that magnitude gives ``|K|``

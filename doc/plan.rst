@@ -278,8 +278,29 @@ on each panel for each header, and forwards a header only while all eight
 counters are above zero. When the writer leaves a bank, the panel returns one
 credit for each vector it wrote there. When a panel sees an abort marker it
 rewinds the writer to the start of the aborted slot and returns that slot's
-credit at once. Any run of malformed vectors therefore leaves the credits where
-they were.
+credit 3 cycles after the marker reaches its input, or up to 3 cycles later
+while the credits of a bank change are still going out, since a panel sends one
+credit a cycle and never holds more than four (simulation asserts it). Any run
+of malformed vectors therefore leaves the credits where they were.
+
+Because credits come back only when the writer leaves a bank, ready follows the
+beam slots and not the vectors at the outputs. A counter at 0 with no vector
+open and no credit on its way still means that five vectors taken have to
+leave: the writer leaves a shared bank as soon as no vector is open, so the
+reader must be busy in its own bank, which holds at least one more vector
+besides the writer's four. With
+fewer than five waiting, ready is therefore high once the credits on their way
+are back. The slowest is the one of a bank change that the last beam of a
+vector starts. The beam reaches the beam buffer 5 cycles after the input took it
+(parser, forward register, three relay stages and the panel's input flop), the
+writer leaves in the cycle after that, the credit leaves the panel's output
+flop 2 cycles later and reaches the counter over three relay stages and the
+counter's flop, and ready follows a cycle later: 13 cycles in all. An abort
+marker's credit is a cycle quicker, and a credit queued behind others does not
+count, because the one ahead of it arrives first. This is the flow-control rule
+of the interface specification. ``make check-port-rules`` judges it in every
+bench run, where the ``open_vector`` run reaches the 13 cycles (run
+``port-rules-1``).
 
 A good header inside an open vector needs two broadcast words, the abort marker
 and the header itself. It is forwarded without a credit check right behind the
@@ -339,7 +360,9 @@ each crossing is flop to flop.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from the top's relay flops
+     - Synchronous reset, active low, from the top's relay flops. The panel
+       registers it at its input, so it ignores its other inputs at the first
+       edge that samples ``rst_n`` high.
    * - ``panel_id``
      - in
      - 3
@@ -385,7 +408,8 @@ each crossing is flop to flop.
      - out
      - 1
      - Level, at least one whole vector whose first weight has not been
-       requested
+       requested. It may still count a vector for up to 3 cycles after the
+       ``bank_read`` of that vector's first weight.
    * - ``bank_read``
      - in
      - 1
@@ -659,6 +683,45 @@ not acknowledge while it is in reset. An access that has not been acknowledged
 when a core reset starts is sent again once the core leaves reset, and an
 access that has already been acknowledged is not repeated.
 
+At the rated clocks the times of the interface specification follow from the
+stages. The register side sends the request at the first ``reg_clk`` edge that
+sees ``reg_req``, and the core side takes it at most 4 ``core_clk`` cycles later
+(two synchronizer stages, the phase between the clocks, and one more cycle should
+the first stage miss it). The top's own registers answer in the next cycle. A
+table access of the farthest panel takes up to 15 cycles: four request relay
+stages, the panel's input flop, the table request, one cycle waiting for the
+staging buffer, the SRAM read and one read register, the panel's output flop,
+four answer relay stages and the acknowledge flop. The acknowledge
+is thus up at most 19 ns after the request went out, before the fourth
+``reg_clk`` edge after it (20 ns), and ``reg_ack`` rises three edges after the
+one that samples it. Counted from the edge at which the master raised
+``reg_req``, that is at most 8 cycles, and 5 or 6 for the top's own registers.
+At lower frequencies the first stages may each miss by a cycle and the
+handshake of the access before may still be settling, which gives at most 8
+``reg_clk`` cycles plus 23 ``core_clk`` cycles. ``make check-port-rules`` times
+every access of the bench runs that the rule covers: 5 to 8 cycles for the 4,583
+panel accesses and 5 for the 224 others (run ``port-rules-1``).
+
+An acknowledge raised just before a core reset reaches the crossing's early
+reset (at most 4 cycles after the pin) still becomes ``reg_ack`` if the register
+side samples it at least one edge before it samples ``core_running`` low. That
+puts ``reg_ack`` at most 25 ns after ``core_rst_n`` falls, within 6 ``reg_clk``
+cycles, while the core domain is in reset.
+
+Both clocks may run slower than rated, within two limits of the crossing. A
+core reset holds ``core_running`` low for at least 19 ``core_clk`` cycles (the
+synchronizer, the 16-cycle stretch and the relays), and the register side must
+sample it to withdraw an access in progress; otherwise the core side waits for
+that request to fall and the register side for its acknowledge. ``reg_clk``
+must therefore run faster than a nineteenth of ``core_clk``. A register reset
+must reach the core side and come back: a pulse of two ``reg_clk`` periods
+leaves the synchronized reset low for at least one period, the core side's copy
+follows up to 3 ``core_clk`` cycles later, and the register side samples that
+copy low at its next edge only while 3 ``core_clk`` periods are shorter than one
+``reg_clk`` period. With ``core_clk`` below four times the frequency of
+``reg_clk`` the pulse must be three ``core_clk`` periods longer, and
+``core_clk`` must run throughout.
+
 Scan
 ----
 
@@ -904,11 +967,10 @@ power only. LVT is the base library for logic and for the clock tree. SLVT is
 used only where timing needs it, at most 28% of the cells of each level, counted
 by the project's own script. RVT may be used where it saves leakage.
 
-Late change: rounding
----------------------
+Rounding
+--------
 
-Once both levels close, the rounding of renormalize changes from truncation to
-round half to even. Renormalize first finds the block exponent over the 16
+Renormalize rounds half to even. It first finds the block exponent over the 16
 weights, then shifts and rounds one complex weight a cycle in a separate
 module between two register stages, with the full-precision value registered at
 its input. The change touches only that module's fan-in cone (guard and sticky
