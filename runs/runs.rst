@@ -466,7 +466,21 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (36 of 100 and 198 of 989 windows)
      - 23,479 and 12,355 placed
      - `make_signoff.rst`_, `release_1.2.rst`_
+   * - port-rules-1
+     - ``ba0229c``
+     - expander RTL, release 1.2
+     - make check-port-rules over the twelve bench runs: ready high within 13
+       cycles, register accesses 5 to 8 reg_clk cycles, PORT RULES PASS; fails
+       at bounds one cycle tighter
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `port_rules.rst`_
 .. _release_1.2.rst: release_1.2.rst
+.. _port_rules.rst: port_rules.rst
 .. _lanes.rst: lanes.rst
 .. _top_closure.rst: top_closure.rst
 .. _make_signoff.rst: make_signoff.rst
