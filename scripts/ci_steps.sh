@@ -81,7 +81,7 @@ chain_layout() {
 }
 
 chains=(function_expander function_panel sources layout)
-steps=(model latency four-state function-expander function-panel traffic-window reg-access synth-panel
+steps=(model latency four-state function-expander function-panel traffic-window reg-access port-rules synth-panel
   place-panel floorplan-check-panel equiv-panel early-panel views-panel synth-expander early-expander)
 
 # Side by side where the cores allow, else one chain after another
