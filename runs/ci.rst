@@ -111,3 +111,15 @@ chains themselves, with twelve bench runs. A clean clone with an empty ``HOME``
 ran ``.ci/run`` and ended ``15 passed, 0 failed`` in 7 min 14 s, with the chains
 at 397, 434, 124 and 156 s. The mutant survivors were 17 and 19 at the top and
 8, 105 and 108 in the panel, as in run ``make-signoff-6``.
+
+Port rules (run ci-port-rules, at ``3fd42e9``)
+----------------------------------------------
+
+The sources chain gained the step ``port-rules``: ``make check-port-rules``,
+then the same logs judged at bounds one cycle tighter, which must fail. The
+rehearsal of ``68b8416`` ran the step and passed it but ended ``15 passed``,
+because the list of counted steps did not name it; ``3fd42e9`` counts it. A
+clean clone of ``3fd42e9`` with an empty ``HOME`` ran ``.ci/run`` and ended
+``16 passed, 0 failed`` in 7 min 39 s, with the chains at 397, 458, 222 and
+171 s; the port-rules step took 81 s. The mutant survivors were 17 and 19 at
+the top and 8, 105 and 108 in the panel, as in run ``make-signoff-6``.

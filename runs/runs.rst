@@ -380,6 +380,17 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `ci.rst`_
+   * - ci-port-rules
+     - ``3fd42e9``
+     - both levels, CI
+     - with the port-rules step: 16 passed, 0 failed in 7 min 39 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
    * - bench-race
      - ``6b98d0c``, ``d1b86c7``
      - bench, both simulators
