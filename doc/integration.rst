@@ -189,8 +189,8 @@ The port uses a four-phase handshake, sampled on the rising edge of
    * - 2
      - The expander performs the access and raises ``reg_ack``, with
        ``reg_rdata`` valid while ``reg_ack`` is high. This takes typically 5 to
-       8 ``reg_clk`` cycles and at most 8, and longer during a core reset and
-       for the first access after a register reset.
+       8 ``reg_clk`` cycles and at most 8, and longer during a core reset or
+       just after it, and for the first access after a register reset.
    * - 3
      - The master lowers ``reg_req``.
    * - 4

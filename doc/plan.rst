@@ -696,6 +696,10 @@ is thus up at most 19 ns after the request went out, before the fourth
 ``reg_clk`` edge after it (20 ns), and ``reg_ack`` rises three edges after the
 one that samples it. Counted from the edge at which the master raised
 ``reg_req``, that is at most 8 cycles, and 5 or 6 for the top's own registers.
+After a core reset the register side sends nothing until it has seen
+``core_running`` rise, at the same edge as ``weight_in_ready``, two or three
+``reg_clk`` edges later, so an access that starts within 4 ``reg_clk``
+cycles of ``weight_in_ready`` rising may take longer.
 At lower frequencies the first stages may each miss by a cycle and the
 handshake of the access before may still be settling, which gives at most 8
 ``reg_clk`` cycles plus 23 ``core_clk`` cycles. ``make check-port-rules`` times
