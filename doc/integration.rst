@@ -552,6 +552,8 @@ What was not checked in full, or is weak:
   and credits, Register crossing), not proved. The limits on clock frequencies
   and reset pulses, and the acknowledge that can follow a core reset, are
   derived only: the bench runs neither slower clocks nor the shortest pulses.
+  So are the plan's figures at the partition interface (the lag of
+  ``bank_ready``, the return of an abort's credit).
 
 Building and checking
 ---------------------
