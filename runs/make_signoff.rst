@@ -562,3 +562,39 @@ nothing was open for either configuration. The console output of both runs is
 in ``release_1.2/``, with the md5 sums of the two final DEFs. Release 1.2 is
 commit ``c44a177``: its sources, with the records of this run committed after
 it.
+
+Run at ``90dbe8c`` (make-signoff-7), release 1.2 with the port rule check
+-------------------------------------------------------------------------
+
+The commits after ``c44a177`` change the documents, add ``make
+check-port-rules`` and call it from ``make signoff``; RTL, constraints and flow
+are those of release 1.2. ``make signoff THREADS=4`` in a fresh clone of
+``90dbe8c``, with ``build/`` a link to an empty folder under ``/var/cache`` and
+the locked files beside the clone, ran from 20:59:47 to 21:54:27 on 2026-12-22
+(54 min 40 s), and ``make release`` after it to 22:18:47 (24 min 20 s), both
+ending with exit status 0::
+
+    SIGNOFF PASS panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS panel_ir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS expander: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL expander_ir (not signed off): 2 passed; ...        (power and ir, by design)
+    TRAFFIC WINDOW PASS
+    ACCESS CYCLES PASS
+    PORT RULES PASS
+    SIGNOFF OPEN panel_traffic (not signed off): 27 passed; open: goals; ...
+    SIGNOFF PARTIAL expander_traffic (not signed off): 2 passed; ...
+    Flat timing at SS in mode func: no negative slack        (and FF, and mode shift at SS and FF)
+    scan shift: PASS                                         (panel and expander)
+    SLVT share of panel: 10.2%, of expander: 9.6%
+    IR drop: top 0.29% + panel 0.13% = 0.41%; top 0.82% + panel 0.29% = 1.10%
+    LATENCY PASS, FOUR-STATE PASS, both floorplan checks, equiv-panel EQUIVALENT
+    handoff_manifest: 29 files at commit 90dbe8c
+    SIGNOFF PASS panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (make release)
+    SIGNOFF PASS expander: 30 passed; not applicable: frozen, antenna, rebuilt, faults           (make release)
+
+The final DEFs of both levels have the md5 sums of ``make-signoff-6``
+(``release_1.2/final_def.md5``), ``runs/signoff.csv`` written anew by
+``--record`` is byte for byte the committed one, the release's ``record`` check
+compared 15 and 16 figures within 2%, and the flat timing gave the same +22.9 ps
+of setup at SS and +5.2 ps of hold at FF. The figures of ``make-signoff-6``
+therefore stand for this commit too.

@@ -477,6 +477,19 @@ estimate after placement. Records of the runs are beside this table, and
      - 0 (36 of 100 and 198 of 989 windows)
      - 23,479 and 12,355 placed
      - `make_signoff.rst`_, `release_1.2.rst`_
+   * - make-signoff-7
+     - ``90dbe8c``
+     - both levels, release 1.2
+     - make signoff from a clean clone, then make release, with the port rule
+       check: the verdicts, figures, final DEFs and records of make-signoff-6;
+       54 min 40 s and 24 min 20 s
+     - +30.3 / +110.7
+     - 0
+     - +9.3 / +5.0
+     - 0
+     - 0
+     - 23,479 and 12,355 placed
+     - `make_signoff.rst`_
    * - port-rules-1
      - ``ba0229c``
      - expander RTL, release 1.2
