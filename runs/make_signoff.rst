@@ -380,7 +380,7 @@ After ``signoff/pending`` gained its row for ``panel_power_eco_traffic``
 so a row of another configuration does not open the release bar of release 1.1.
 
 Run at ``b111e9e`` (make-signoff-5), with the testbench of ``d1b86c7``
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The testbench now samples the design's outputs and drives its inputs at the
 falling clock edge, and it stops on missing case data (``testbench.rst``).
