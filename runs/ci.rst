@@ -123,3 +123,5 @@ clean clone of ``3fd42e9`` with an empty ``HOME`` ran ``.ci/run`` and ended
 ``16 passed, 0 failed`` in 7 min 39 s, with the chains at 397, 458, 222 and
 171 s; the port-rules step took 81 s. The mutant survivors were 17 and 19 at
 the top and 8, 105 and 108 in the panel, as in run ``make-signoff-6``.
+Repeated at ``49090cd``, after the records of runs ``port-rules-1`` and
+``make-signoff-7``: ``16 passed, 0 failed`` in 7 min 19 s.
