@@ -424,10 +424,11 @@ cycle between ``reg_req`` rising and ``reg_ack`` rising.
 For a master on ``reg_clk`` at the rated clocks, an access takes 5 to 8
 ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising: 5 or 6 for
 ``CONTROL``, ``STATUS``, ``INPUT_ERRORS`` and reads of ``MAP``, and up to 8 for
-the others, which go to the panels. That bound holds for every access but the
-first after a register reset and those that start during a core reset or within
-4 ``reg_clk`` cycles of ``weight_in_ready`` rising at its end. At lower clock frequencies an access takes
-at most 8 ``reg_clk`` cycles plus 23 ``core_clk`` cycles.
+the others, which go to the panels. At lower clock frequencies an access takes
+at most 8 ``reg_clk`` cycles plus 23 ``core_clk`` cycles. Both bounds hold for
+every access but the first after a register reset, one during which
+``core_rst_n`` falls, and one that starts during a core reset or within 4
+``reg_clk`` cycles of ``weight_in_ready`` rising at its end.
 
 Resets
 ------

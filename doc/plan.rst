@@ -702,7 +702,14 @@ After a core reset the register side sends nothing until it has seen
 cycles of ``weight_in_ready`` rising may take longer.
 At lower frequencies the first stages may each miss by a cycle and the
 handshake of the access before may still be settling, which gives at most 8
-``reg_clk`` cycles plus 23 ``core_clk`` cycles. ``make check-port-rules`` times
+``reg_clk`` cycles plus 23 ``core_clk`` cycles. Neither bound holds for an
+access during which ``core_rst_n`` falls: one that the core side has not
+acknowledged before the reset reaches it is sent again only once the core
+leaves reset, and the core reset alone lasts at least 16 ``core_clk`` cycles.
+Both bounds therefore hold for every access but the first after a register
+reset, one during which ``core_rst_n`` falls, and one that starts during a core
+reset or within 4 ``reg_clk`` cycles of ``weight_in_ready`` rising at its end.
+``make check-port-rules`` times
 every access of the bench runs that the rule covers: 5 to 8 cycles for the 4,583
 panel accesses and 5 for the 224 others (run ``port-rules-1``).
 
