@@ -1071,12 +1071,13 @@ are estimates.
 The estimate of about 6.0 mW counts the SRAMs at full rate but the rest of the
 panel at its average over the workload run, most of which is register setup
 with the datapath idle. Measured over the steady traffic of that run alone (31
-vectors, one in 64 cycles), the SRAMs of a panel draw 3.19 mW, as estimated,
-but the rest of the panel draws 10.5 mW, since its datapath switches in every
-cycle at full rate: the five MAC lanes alone draw 6.8 mW. A panel
-then draws 13.69 mW and the block 114.9 mW, above the goals of 8.0 and 70.0 mW,
-which are stated for the workload run and met there (``runs/power.rst``, Power
-at full rate).
+vectors, one in 64 cycles; run ``power-traffic``), the SRAMs of a panel draw
+3.19 mW, as estimated, but the rest of the panel draws 10.5 mW, since its
+datapath switches in every cycle at full rate: the five MAC lanes alone draw
+6.8 mW. In release 1.2 a panel draws 13.62 mW and the block 114.6 mW at that
+traffic (run ``make-signoff-6``), above the goals of 8.0 and 70.0 mW, which are
+stated for the workload run and met there at 3.41 and 31.48 mW
+(``runs/power.rst``, Power at full rate).
 
 Gate and its place
 ~~~~~~~~~~~~~~~~~~
