@@ -125,3 +125,6 @@ clean clone of ``3fd42e9`` with an empty ``HOME`` ran ``.ci/run`` and ended
 the top and 8, 105 and 108 in the panel, as in run ``make-signoff-6``.
 Repeated at ``49090cd``, after the records of runs ``port-rules-1`` and
 ``make-signoff-7``: ``16 passed, 0 failed`` in 7 min 19 s.
+Repeated at ``62bb708``, whose commits after ``90058c5`` change only documents
+and the reason of the pending row: ``16 passed, 0 failed`` in 7 min 28 s, with
+the chains at 392, 447, 213 and 160 s and the same mutant survivors.
