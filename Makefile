@@ -223,6 +223,32 @@ check-traffic-window: $(SIM_CELLS)
 	python3 scripts/traffic_window.py --window $(TRAFFIC_DIR)/simulator.log signoff/expander_traffic.toml \
 	  --window $(TRAFFIC_DIR)/verilator.log signoff/panel_traffic.toml
 
+# Every bench run with the eight panels at each lane count below the RTL's default
+# of 5, which the sign-off bench covers (tests/lanes/lanes.sv). A vector takes
+# max(64, ceil(256 / LANES)) cycles, which the workload run must show.
+LANES_DIR    = $(CHECK_DIR)/lanes
+LANES_CHECKS = 3:86 4:64
+
+.PHONY: check-lanes
+check-lanes: $(SIM_CELLS)
+	rm -rf $(LANES_DIR) && mkdir -p $(LANES_DIR)
+	{ cat $(RTL_FILES); echo tb/expander_tb.sv; echo tests/lanes/lanes.sv; } > $(LANES_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(LANES_DIR)/runs.txt
+	failed=; \
+	for check in $(LANES_CHECKS); do \
+	  lanes=$${check%:*}; cycles=$${check#*:}; mkdir -p $(LANES_DIR)/lanes$$lanes; \
+	  while read -r run; do \
+	    log=$(LANES_DIR)/lanes$$lanes/$$(echo "$$run" | sed 's/+test=//; s/[^a-z0-9]/_/g').log; \
+	    $(call simulate,lanes$$lanes,$(LANES_DIR)/files.f,$$run +vector_cycles=$$cycles,$$log) > /dev/null || \
+	      failed="$$failed $$log"; \
+	  done < $(LANES_DIR)/runs.txt; \
+	  python3 scripts/lanes_check.py --lanes $$lanes --vector-cycles $$cycles \
+	    --runs $$(wc -l < $(LANES_DIR)/runs.txt) $(LANES_DIR)/lanes$$lanes/*.log || failed="$$failed lanes$$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LANES FAIL:$$failed"; exit 1; fi; \
+	echo "LANES PASS"
+
 # Both levels from a clean checkout to GDS, the whole sign-off of each configuration,
 # then the project's own checks. Each panel run goes before its top's, because the top's
 # run needs its verdict. The panel's drop and traffic variants run whole, because the
@@ -237,7 +263,7 @@ signoff: final-panel abstract-panel final-expander
 	signoff run signoff/panel_traffic.toml --record
 	signoff run signoff/expander_traffic.toml --only power,ir --out $(BUILD)/signoff/expander_traffic
 	$(MAKE) check-flat-timing check-clock check-scan check-vt check-ir-total check-latency \
-	  check-four-state check-floorplan-panel check-floorplan-expander equiv-panel
+	  check-four-state check-lanes check-floorplan-panel check-floorplan-expander equiv-panel
 	$(MAKE) handoff
 
 # The release bars on the layouts that make signoff built and judged

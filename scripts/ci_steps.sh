@@ -54,6 +54,10 @@ chain_sources() {
     run_step model python3 -m unittest discover -s model -p 'test_*.py'
     run_step latency make check-latency THREADS="$jobs_sources"
     run_step four-state make check-four-state THREADS="$jobs_sources"
+    run_step lanes bash -c "make check-lanes THREADS=$jobs_sources && \
+      ! python3 scripts/lanes_check.py --lanes 3 --vector-cycles 64 --runs 1 tests/cases/lanes/default.log && \
+      ! python3 scripts/lanes_check.py --lanes 3 --vector-cycles 86 --runs 1 tests/cases/lanes/mutant.log && \
+      ! python3 scripts/lanes_check.py --lanes 3 --vector-cycles 86 --runs 1 tests/cases/lanes/cut.log"
     run_step traffic-window bash -c "make check-traffic-window THREADS=$jobs_sources && \
       ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/stalls.log signoff/panel_traffic.toml && \
       ! python3 scripts/traffic_window.py --window tests/cases/traffic_window/simulator.log tests/cases/traffic_window/shifted.toml && \
@@ -81,7 +85,7 @@ chain_layout() {
 }
 
 chains=(function_expander function_panel sources layout)
-steps=(model latency four-state function-expander function-panel traffic-window reg-access port-rules synth-panel
+steps=(model latency four-state lanes function-expander function-panel traffic-window reg-access port-rules synth-panel
   place-panel floorplan-check-panel equiv-panel early-panel views-panel synth-expander early-expander)
 
 # Side by side where the cores allow, else one chain after another
