@@ -22,7 +22,8 @@ way, which gave the second table.
      - serious
      - Beam register loaded once a vector, so lanes read different beams. The
        schedule gives max(64, ceil(256/LANES)).
-     - ``workload`` at the chosen ``LANES`` (86 cycles if it is 3)
+     - ``workload`` at the chosen ``LANES`` = 5 (64 cycles), and at 3 and 4
+       lanes in ``make check-lanes`` (86 and 64 cycles, run ``lanes-1``)
    * - DR-2
      - Back-to-back 16-beam vectors write into the beam bank that is being
        read, and the single-port macro loses a word or corrupts a read in all

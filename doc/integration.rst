@@ -508,7 +508,8 @@ and the bound on a complete vector's exit, the reference model and the
 self-checking bench (twelve runs, 64 cycles a vector), coverage of 99.8% of
 lines and 97.5% of branches in the panel and 99.1% and 97.3% at the top, mutants
 (47 of 50 caught in the panel and 48 of 50 at the top, ``runs/mutants.rst``),
-the RTL of both levels with LANES = 5, constraints for both modes, scan in both
+the RTL of both levels with LANES = 5, the bench's twelve runs with the panels
+at LANES = 3 and 4 (``make check-lanes``, run ``lanes-1``), constraints for both modes, scan in both
 levels with a shift simulation through every chain, both levels through
 routing, GDS and whole sign-off, the top's own clock trunk and power grid, the
 drop on the basis of the specification's SRAM estimates, the hand-off views,
@@ -554,6 +555,10 @@ What was not checked in full, or is weak:
   derived only: the bench runs neither slower clocks nor the shortest pulses.
   So are the plan's figures at the partition interface (the lag of
   ``bank_ready``, the return of an abort's credit).
+* LANES = 3 and 4 are checked for function only, by the bench's runs in the
+  project's simulator (``make check-lanes``): no synthesis, layout, timing,
+  coverage or mutant run was made at those counts, and LANES = 3 gives 86
+  cycles a vector, short of the specified 64.
 
 Building and checking
 ---------------------
@@ -585,7 +590,7 @@ Folder                        Contents
 ============================  ====================================================
 
 ``make ci`` is the test command, and ``.ci/run`` installs what it needs and
-calls it. Its 16 steps run in four chains side by side
+calls it. Its 17 steps run in four chains side by side
 (``scripts/ci_steps.sh``), each on cores of its own, so that no chain starves
 another's proofs or simulations:
 
@@ -605,7 +610,9 @@ another's proofs or simulations:
      - the same at the panel
    * - ``sources``
      - 2
-     - the model's unit tests, the latency and four-state checks, the traffic
+     - the model's unit tests, the latency and four-state checks, the bench's
+       runs with the panels at LANES = 3 and 4 with its bad cases in
+       ``tests/cases/lanes`` (``make check-lanes``), the traffic
        window of the full-rate variants with its bad cases in
        ``tests/cases/traffic_window`` (``make check-traffic-window``), and the
        register accesses of the workload run in both simulators with the bad
@@ -637,7 +644,7 @@ power and drop checks of ``expander_ir``, the traffic window, register
 access and port rule checks, the whole sign-off of the full-rate variant ``panel_traffic`` and
 the power and drop checks of ``expander_traffic``. It then runs the project's
 own checks (flat timing, flat clock, scan shift, Vt share, summed IR drop on
-both bases, latency, four-state, floorplan of both levels, equivalence of the
+both bases, latency, four-state, lane counts, floorplan of both levels, equivalence of the
 panel) and writes the hand-off folder ``build/handoff`` (``make handoff``: GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, the panel's
 budgets and the flat timing reports, listed under Hand-off views above).
@@ -647,7 +654,7 @@ Other targets: ``make synth-panel``, ``place-panel``, ``clock-panel``,
 ``route-panel``, ``final-panel``, ``abstract-panel``, and the same stages of the
 top (``...-expander``), ``check-floorplan-panel``, ``check-floorplan-expander``,
 ``check-flat-timing``, ``check-clock``, ``check-scan``, ``check-vt``,
-``check-ir-total``, ``check-latency``, ``check-four-state``,
+``check-ir-total``, ``check-latency``, ``check-four-state``, ``check-lanes``,
 ``check-traffic-window``, ``check-reg-access``, ``check-port-rules``,
 ``equiv-panel``,
 ``equiv-placed-panel``, ``handoff``, ``release``, and the pictures

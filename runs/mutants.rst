@@ -221,3 +221,13 @@ open-vector term of the new header rule stuck at 1) and mutant 104
 (``beam_buffer.sv``, a copy from the writer's bank that does not give way to a
 beam write). As before, the equivalence of the survivors rests on reading the
 RTL and the netlist, and was not proved.
+
+Faults at other lane counts
+---------------------------
+
+The panel's draw is made on the RTL at its default, LANES = 5, where
+``SPLIT_LAST`` switches off the adder of a split element in ``calibrate``, so
+no mutant there can show at the panel's ports. ``make check-lanes`` runs the
+bench with the panels at LANES = 3 and 4, and fails 11 of the 12 runs at
+LANES = 3 with line 221 of ``calibrate.sv`` (``sum_i = '0;``) emptied (run
+``lanes-1``, ``lanes.rst``).

@@ -503,6 +503,19 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `port_rules.rst`_
+   * - lanes-1
+     - ``6bb5329``
+     - expander RTL, panels at LANES = 3 and 4
+     - make check-lanes: the twelve bench runs at each count, 24 of 24 BENCH
+       PASS, 86 and 64 cycles a vector; fails 11 of 12 runs at LANES = 3 with
+       line 221 of calibrate.sv emptied
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `lanes.rst`_
 .. _release_1.2.rst: release_1.2.rst
 .. _port_rules.rst: port_rules.rst
 .. _lanes.rst: lanes.rst
