@@ -132,7 +132,10 @@ $(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 # $(call simulate,TOP,FILE LIST,PLUSARGS,LOG)
-simulate = $(SIM) sim -f $(2) $(SIM_CELLS) --top $(1) --seed $(SIM_SEED) --threads $(THREADS) $(3) 2>&1 | tee $(4)
+# The build runs on one thread and the simulation on THREADS, which keeps a run
+# within the cores that CI gives its chain: without --build-threads, the bench
+# runs of make check-lanes at THREADS=2 used about 4.7 cores, and with it 1.95.
+simulate = $(SIM) sim -f $(2) $(SIM_CELLS) --top $(1) --seed $(SIM_SEED) --threads $(THREADS) --build-threads 1 $(3) 2>&1 | tee $(4)
 
 # Self-checking testbenches of the project
 # A check passes only when the simulator exits cleanly and the log holds the
