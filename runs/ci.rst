@@ -128,3 +128,16 @@ Repeated at ``49090cd``, after the records of runs ``port-rules-1`` and
 Repeated at ``62bb708``, whose commits after ``90058c5`` change only documents
 and the reason of the pending row: ``16 passed, 0 failed`` in 7 min 28 s, with
 the chains at 392, 447, 213 and 160 s and the same mutant survivors.
+
+Lane counts (run ci-lanes, at ``55e7c5f``)
+------------------------------------------
+
+The sources chain gained the step ``lanes``: ``make check-lanes``, then the
+three logs of ``tests/cases/lanes``, which the script must fail. A clean clone
+of ``6bb5329`` with an empty ``HOME`` ran ``.ci/run`` and ended ``17 passed, 0
+failed`` in 8 min 13 s; the step took 39 s on about 4.7 cores, more than the
+chain's two. From ``55e7c5f`` each simulation is built on one thread, and a
+clean clone of it ended ``17 passed, 0 failed`` in 8 min 33 s, with the chains
+at 422, 513, 290 and 209 s; the step took 43 s. Both runs left the mutant
+survivors of run ``make-signoff-6``, 17 and 19 at the top and 8, 105 and 108
+in the panel.

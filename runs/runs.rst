@@ -391,6 +391,17 @@ estimate after placement. Records of the runs are beside this table, and
      - n/a
      - n/a
      - `ci.rst`_
+   * - ci-lanes
+     - ``55e7c5f``
+     - both levels, CI
+     - with the lanes step: 17 passed, 0 failed in 8 min 33 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ci.rst`_
    * - bench-race
      - ``6b98d0c``, ``d1b86c7``
      - bench, both simulators
